@@ -1,0 +1,36 @@
+{
+  "top": "kerkrade_cmp",
+  "files": [
+    "rtl/cmp_sync.sv",
+    "rtl/cmp_reset_sync.sv",
+    "rtl/cmp_clock_gate.sv",
+    "rtl/cmp_sram_256x128.sv",
+    "rtl/cmp_sram_256x64.sv",
+    "rtl/kerkrade_cmp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "rx_clk0", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "rx_clk1", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "rx_clk2", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "rx_clk3", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rx_rst0_n", "active": "low", "sync": false},
+    {"port": "rx_rst1_n", "active": "low", "sync": false},
+    {"port": "rx_rst2_n", "active": "low", "sync": false},
+    {"port": "rx_rst3_n", "active": "low", "sync": false},
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kerkrade_cmp_func.sdc"]},
+  "goal": {"figure": "bench_samples_per_cycle", "claimed": 4.0},
+  "lineage": {"kind": "own", "documents": []}
+}
