@@ -6,31 +6,107 @@
     "rtl/cmp_clock_gate.sv",
     "rtl/cmp_sram_256x128.sv",
     "rtl/cmp_sram_256x64.sv",
+    "rtl/cmp_lane_buffer.sv",
+    "rtl/cmp_skew_store.sv",
+    "rtl/cmp_deskew.sv",
+    "rtl/cmp_read_mux_stage.sv",
+    "rtl/cmp_ref_stream.sv",
+    "rtl/cmp_mask_stream.sv",
+    "rtl/cmp_window.sv",
+    "rtl/cmp_compare_array.sv",
+    "rtl/cmp_resync.sv",
+    "rtl/cmp_trigger.sv",
+    "rtl/cmp_event_log.sv",
+    "rtl/cmp_ahb_slave.sv",
+    "rtl/cmp_ahb_bridge.sv",
+    "rtl/cmp_regs.sv",
     "rtl/kerkrade_cmp.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rx_clk0", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "rx_clk1", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "rx_clk2", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "rx_clk3", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst0_n", "active": "low", "sync": false},
-    {"port": "rx_rst1_n", "active": "low", "sync": false},
-    {"port": "rx_rst2_n", "active": "low", "sync": false},
-    {"port": "rx_rst3_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "rx_rst0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kerkrade_cmp_func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kerkrade_cmp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,172 @@
+// AHB-Lite slave on hclk, the bus side of the register and memory windows.
+// Address and size faults, read-only writes and every transfer seen while the
+// core is in reset are answered with a two-cycle ERROR here, without crossing.
+// A legal transfer captures its address, then its write data one cycle later,
+// and is handed to the bridge; hreadyout stays low until the core answers.
+// All three response outputs come straight from flops for the port budget.
+module cmp_ahb_slave (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        test_mode,
+
+  // AHB-Lite
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hresp,
+
+  // bridge, hclk half
+  output logic        bus_reset_n,
+  input  logic        core_reset_hclk_n,
+  output logic        transfer_start,
+  output logic [15:2] transfer_address,
+  output logic        transfer_write,
+  output logic        transfer_issue,
+  output logic [31:0] transfer_wdata,
+  input  logic        transfer_acknowledged,
+  input  logic [31:0] transfer_rdata,
+  input  logic        transfer_error
+);
+
+  typedef enum logic [2:0] {
+    STATE_START_FIRST,
+    STATE_START_SECOND,
+    STATE_READY,
+    STATE_DATA,
+    STATE_WAIT,
+    STATE_ERROR
+  } state_t;
+
+  state_t      state_q;
+  logic        hreadyout_q;
+  logic        hresp_q;
+  logic [31:0] hrdata_q;
+
+  logic        take;
+  logic        size_fault;
+  logic        align_fault;
+  logic        register_space;
+  logic        log_space;
+  logic        mask_space;
+  logic        reference_space;
+  logic        mapped;
+  logic        read_only;
+  logic        refuse;
+
+  // Reset
+  cmp_reset_sync u_bus_reset_sync (
+    .clk         (hclk),
+    .reset_in_n  (hresetn),
+    .test_mode   (test_mode),
+    .reset_out_n (bus_reset_n)
+  );
+
+  // Address phase
+  assign take = ahb_hsel && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11) && ahb_hready;
+
+  // Decode
+  assign size_fault = ahb_hsize != 3'd2;
+  assign align_fault = ahb_haddr[1:0] != 2'd0;
+  assign register_space = ahb_haddr[15:6] == 10'd0 && ahb_haddr[5:2] < 4'd12;
+  assign log_space = ahb_haddr[15:11] == 5'b00100;
+  assign mask_space = ahb_haddr[15:12] == 4'h3;
+  assign reference_space = ahb_haddr[15];
+  assign mapped = register_space || log_space || mask_space || reference_space;
+
+  // STATUS and 0x14 to 0x2C are read-only, so is the log
+  assign read_only = log_space || (register_space && (ahb_haddr[5:2] == 4'd2 || ahb_haddr[5:2] >= 4'd5));
+  assign refuse = !core_reset_hclk_n || size_fault || align_fault || !mapped || (ahb_hwrite && read_only);
+
+  // Bridge handoff
+  assign transfer_start = state_q == STATE_READY && take && !refuse;
+  assign transfer_address = ahb_haddr[15:2];
+  assign transfer_write = ahb_hwrite;
+  assign transfer_issue = state_q == STATE_DATA && core_reset_hclk_n;
+  assign transfer_wdata = ahb_hwdata;
+
+  // The slave holds hreadyout low while it is in reset and for two cycles
+  // after, until the core reset synchronizer shows the core's real state.
+  // A transfer that meets the end of hresetn is therefore stalled, never
+  // taken half-reset.
+  always_ff @(posedge hclk) begin
+    if (!bus_reset_n) begin
+      state_q <= STATE_START_FIRST;
+      hreadyout_q <= 1'b0;
+      hresp_q <= 1'b0;
+      hrdata_q <= '0;
+    end else begin
+      case (state_q)
+        STATE_START_FIRST: begin
+          state_q <= STATE_START_SECOND;
+        end
+
+        STATE_START_SECOND: begin
+          state_q <= STATE_READY;
+          hreadyout_q <= 1'b1;
+        end
+
+        STATE_READY: begin
+          if (take && refuse) begin
+            state_q <= STATE_ERROR;
+            hreadyout_q <= 1'b0;
+            hresp_q <= 1'b1;
+          end else if (take) begin
+            state_q <= STATE_DATA;
+            hreadyout_q <= 1'b0;
+            hresp_q <= 1'b0;
+          end else begin
+            hreadyout_q <= 1'b1;
+            hresp_q <= 1'b0;
+          end
+        end
+
+        STATE_DATA: begin
+          if (!core_reset_hclk_n) begin
+            state_q <= STATE_ERROR;
+            hresp_q <= 1'b1;
+          end else begin
+            state_q <= STATE_WAIT;
+          end
+        end
+
+        STATE_WAIT: begin
+          if (!core_reset_hclk_n || (transfer_acknowledged && transfer_error)) begin
+            state_q <= STATE_ERROR;
+            hresp_q <= 1'b1;
+          end else if (transfer_acknowledged) begin
+            state_q <= STATE_READY;
+            hreadyout_q <= 1'b1;
+            hrdata_q <= transfer_rdata;
+          end
+        end
+
+        // STATE_ERROR, second cycle of the response next
+        default: begin
+          state_q <= STATE_READY;
+          hreadyout_q <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp = hresp_q;
+  assign ahb_hrdata = hrdata_q;
+
+  // Two-cycle ERROR response
+  assert property (@(posedge hclk) disable iff (!bus_reset_n)
+    !($past(!hreadyout_q && hresp_q) && $past(bus_reset_n)) || (hreadyout_q && hresp_q));
+  assert property (@(posedge hclk) disable iff (!bus_reset_n)
+    !(hreadyout_q && hresp_q) || $past(!hreadyout_q && hresp_q));
+
+  // One transfer in the bridge at a time
+  assert property (@(posedge hclk) disable iff (!bus_reset_n)
+    !transfer_issue || $past(transfer_start));
+
+endmodule
