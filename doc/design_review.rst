@@ -1,0 +1,222 @@
+==========================
+Kerkrade-CMP design review
+==========================
+
+The architecture plan was reviewed before any design work by reviewers who
+had only the requirements and the plan. They worked concrete cases through it
+and reported the faults they could show. A second review of the fixed plan
+checked the deskew stage, the resets and the overflow handling again. The
+table keeps every finding with its failing case, its fix and the run that
+covers it. No requirement was eased.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The skew was held in the 16-entry lane buffers, with lockstep reads
+       starting two words after the last lane's marker. At 8 words of skew
+       the first lane already holds 12 to 13 words when reads start. Its
+       write side sees the read pointer up to three reads late, so it sees
+       15 entries, and one word of wander makes that 16. A word is dropped.
+     - serious
+     - The skew moved into a skew store per lane in core_clk with exact
+       pointers (12 words since S1). The buffers start lockstep at four
+       visible words, absorb only wander and the crossing, and see at most
+       11 of 16 entries.
+     - ``test=skew8``, ``test=wander``, ``test=skew14``
+   * - R2
+     - After the last word of a reference entry both bridge toggles are 1.
+       A core reset alone cleared the core half and the staging register but
+       not the hclk half, so after the reset the core half saw a new request
+       and wrote the zeroed staging register over the entry. A replayed
+       ``CTRL`` write could set enable again.
+     - serious
+     - The core reset, synchronized into hclk, also clears the hclk half,
+       and the slave answers ERROR while it is seen there. Its minimum length
+       (16 ns) keeps the core half held until the hclk toggle is clear.
+     - ``test=reset_core``, ``test=reset_min``
+   * - R3
+     - The base moved a fixed number of cycles after the decision. A skipped
+       read slot in that time let only four words settle, and the fifth was
+       compared against the moved base. The specification judged that word
+       at the winner offset and the RTL would have started a new search.
+     - moderate
+     - The settling interval is five valid words. The base moves from the
+       sixth valid word after the word holding ``t0 + 31``.
+     - ``test=settling_bubble``
+   * - R4
+     - At ``SLIP`` 8 and ``base mod 4 = 1`` the 40 samples that a move may
+       need span words 20 to 30, and word 30 is read only with word 31. An
+       11-word stream buffer then needs an SRAM read inside the resync loop
+       after a +8 move.
+     - moderate
+     - The stream buffer holds ``SLIP + 4`` words, 12 at ``SLIP`` 8.
+     - ``test=move_phase``, ``test=slip4``, ``test=slip12``
+   * - R5
+     - With ``SLIP`` 12 and a length of 8168 samples the last group holds 8
+       samples, and a move near the wrap needs the groups 254, 255, 0 and 1,
+       four entries where the mask stream keeps three.
+     - moderate
+     - The reference length is a multiple of 32 from 64 to 8192. Other
+       values are refused with ERROR.
+     - ``test=wrap``, ``test=ahb_enabled``
+   * - R6
+     - Software reads an entry's low word, the ring wraps and a new search
+       overwrites the entry, and the high word then comes from a different
+       search.
+     - moderate
+     - A read of the low word latches the whole entry, and the high word is
+       read from that holding register.
+     - ``test=log_torn``
+   * - R7
+     - The nearest register leaf to the far bank pair is about 129 um of M5
+       away, which adds about 150 ps of latency and 335 ps of slew at the
+       clock pins, against 80 ps of skew and the kit's 60 ps clock-pin slew.
+     - moderate
+     - The eight banks get their own branch: a spine in a 6 um strip above
+       the bank row with a leaf buffer at the top of each channel, balanced
+       by hand to the register tree's mean latency.
+     - clock tree run with the skew report of the bank clock pins against
+       the register mean, and sign-off's clock slew check
+   * - R8
+     - M6 and M8 both run horizontally, so without M7 they meet only where
+       straps of the same net overlap, about a quarter of the offsets, and
+       the bank current has no direct path down from M9.
+     - moderate
+     - Sparse vertical M7 straps join M6 to M8, with the cut pitches the kit
+       needs between M6 and M7 and between M8 and M9.
+     - ``check_power_grid`` on every net, sign-off's static IR drop at 3%
+       per rail
+   * - R9
+     - Eight banks and four 4 um channels need 149.76 um of a 150 um arm,
+       with nothing left for gaps. With the arm fixed, the notch left the
+       northeast quarter once the cell area passed about 8,100 um2, 8% over
+       the estimate.
+     - moderate
+     - 5 um channels and 1 um between pairs, ``W`` at least 312 um, and
+       ``W`` grows wherever the notch depth would exceed ``H/2``.
+     - floorplan check in CI (notch in the northeast quarter, utilization,
+       macros in the arm, pin sides)
+   * - S1
+     - With 9-word skew stores and a 9-slot window, an 8-word skew with one
+       word of wander in opposite directions on the first and last lanes,
+       plus one word of synchronizer uncertainty at the lockstep start,
+       puts the marker slots 11 apart. A legal skew gave an alignment error.
+     - serious
+     - 12-word skew stores and a 12-slot window (latest marker slot minus
+       earliest at most 11). A residual case remains open, see below.
+     - ``test=skew8``, ``test=skew_sweep``, ``test=skew14``
+   * - S2
+     - A foreign reset asserted asynchronously could reach a domain that
+       keeps running in the middle of a cycle. For example ``hresetn``
+       clearing the core half of the bridge while it hands a write to the
+       registers changes the request and its fields between core edges, so
+       a register can take a partial or metastable write. A lane reset
+       reaching the running deskew stage has the same hazard.
+     - moderate
+     - Every foreign reset passes a two-flop synchronizer in both edges and
+       acts as a synchronous reset there. The minimum reset lengths include
+       the synchronizer delay.
+     - ``test=reset_min``, ``test=reset_hclk``, ``test=reset_lane``,
+       sign-off's clock-domain crossing check
+   * - S3
+     - An overflow only set a sticky bit. The lane that dropped a word then
+       runs one word out of step with the others, so every later merged word
+       mixes samples from different times and the compare judges wrong data.
+     - serious
+     - An overflow event ends lockstep and alignment for all lanes, returns
+       the compare to waiting, and the lanes realign on the next markers.
+     - ``test=overflow_restart``
+
+Open points
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - point
+     - case
+     - covered by
+   * - lockstep start with five words
+     - The 11-slot bound of S1 assumes that every lane enters lockstep with
+       four visible words. A lane whose drop fell due in the start cycle
+       entered with five and started one word earlier, and a cycle model of
+       the start rule found a 12-slot spread, so an alignment error, in about
+       1.5% of random starts at 8 words of skew with opposite wander. Fixed:
+       the start cycle also drops the fifth word and the first read slot
+       follows in the next cycle.
+     - ``test=skew8`` over many random phases
+   * - bank row length
+     - With 5 um channels and 1 um between pairs the row is 156.76 um, 0.76
+       um longer than the 156 um arm at ``W = 312`` um. The row is placed
+       flush with the east edge and reaches 0.76 um into the west column.
+     - floorplan check in CI
+   * - alignment error bound
+     - A skew of 14 words always fails to align only on steady phases. With
+       one word of wander pulling the first and last lanes together it acts
+       like 12 words and can align.
+     - ``test=skew14`` on steady phases
+
+Points settled beyond the plan
+==============================
+
+The plan left these points open. They are now rules of the design, stated in
+the Kerkrade-CMP specification and the Kerkrade-CMP interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - point
+     - rule
+   * - lockstep start
+     - Drop beyond four words, one a cycle, start when every lane is out of
+       reset and shows four. A core reset, a lane reset or an overflow
+       restarts it for all lanes.
+   * - alignment
+     - 12-slot window, delay per lane from the latest marker slot, restart
+       at the first marker after a failed window, marker error for a slot
+       with some but not all markers.
+   * - compare start and stop
+     - Start at the first valid marker word with ``CTRL.enable`` set, with
+       ``t = 0`` and ``base = START``. Clearing enable or losing alignment
+       abandons the compare without a log entry.
+   * - search
+     - Survivors start as the offsets at which ``t0`` matches. Trigger
+       position ``(t_f + base) mod L`` in a search and
+       ``(t + base + winner) mod L`` in a settling interval. Timestamp is the
+       sample index.
+   * - trigger and rearm
+     - A trigger disarms the unit, a decided move still takes effect, and
+       ``COMMAND.rearm`` arms it again. Outputs hold until the next trigger.
+   * - log
+     - Entry format, index ``LOG_COUNT mod 256``, no entry for a trigger in
+       a settling interval, logging first on the log RAM.
+   * - AHB
+     - Word-aligned 32-bit NONSEQ and SEQ only, a two-cycle ERROR that
+       changes nothing, the full register map.
+   * - staging
+     - One 96-bit staging register for both windows, commit on +C, not
+       cleared by a commit.
+   * - log reads
+     - +0 latches the entry, +4 reads the holding register, zero after a core
+       reset.
+   * - resets
+     - Minimum lengths of 16 ns, 8 ns and 16 ns, foreign resets synchronized
+       in both edges, ERROR from a slave that is held.
+   * - memory organisation
+     - Bank numbering, mask RAM packing, one read multiplexer stage per
+       channel as its own instance.
+   * - latency
+     - Both latencies measured from the deskew output register and the
+       decision register, and checked by RTL assertions.

@@ -1,0 +1,1095 @@
+==========================
+Kerkrade-CMP specification
+==========================
+
+Overview
+========
+
+Kerkrade-CMP is the compare-to-reference trigger of a 32-channel, 4 GS/s
+deep-memory logic analyzer. It takes the live sample stream from four sampler
+lanes, compares every sample with a golden acquisition held on chip, follows
+the stream through slips of up to ``SLIP`` samples, and raises a trigger when
+the stream leaves the reference by more than its mask, edge tolerance and slip
+window allow. Each search is logged with a 48-bit timestamp.
+
+The block is one flat ASAP7 macro, ``kerkrade_cmp``, with eleven SRAM macros
+and about 48,000 placed cells, closed at a 1.0 GHz core clock. It compares
+four samples (one 128-bit word) in every core cycle and never stalls. The
+parameter ``SLIP`` is the half width of the slip window, 8 by default and legal
+from 4 to 12. It changes the compare array and the buffers, never the
+throughput.
+
+This document gives the design and every rule that the reference model and the
+testbench follow. The ports, registers, address map and the outcome of
+colliding requests are in the Kerkrade-CMP interface specification. The faults
+found in the plan and their fixes are in the Kerkrade-CMP design review.
+
+Data flow and units
+===================
+
+Samples arrive on four lanes at 500 MHz, each on its own recovered clock
+(``rx_clk0`` to ``rx_clk3``). Each lane word carries 64 data bits and a marker
+flag. A word enters its lane's elastic buffer, crosses into ``core_clk``, and
+is read in lockstep with the other three lanes. The deskew stage delays each
+lane so that the four marker words line up, and merges the lanes into one
+128-bit word per core cycle. The word then travels west to the compare array,
+where it meets a window of the reference read from the eight reference banks
+in the east arm. The resync unit watches the match bits, runs the searches,
+moves the reference pointer and fires the trigger.
+
+Sample order
+------------
+
+The lanes are time interleaved. Counting lane words ``k`` from the marker word
+(``k = 0``), lane ``l`` word ``k`` carries:
+
+* bits [31:0]: sample ``8k + l``
+* bits [63:32]: sample ``8k + 4 + l``
+
+Bit ``c`` of a 32-bit sample is channel ``c``. Each read slot of the deskew
+stage yields two merged words on consecutive cycles, first the low halves and
+then the high halves::
+
+   lo word = {l3[31:0],  l2[31:0],  l1[31:0],  l0[31:0]}
+   hi word = {l3[63:32], l2[63:32], l1[63:32], l0[63:32]}
+
+Merged word ``w`` therefore holds samples ``4w`` to ``4w + 3``, with sample
+``4w + j`` in bits ``[32j+31:32j]``. For example, sample 1000 is lane 0,
+word 125, bits [31:0], and it reaches the compare array in bits [31:0] of the
+lo word of slot 125 (merged word 250).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit (instance)
+     - clock
+     - function
+   * - ``cmp_lane_buffer`` (``u_lane_buffer0`` to ``3``)
+     - rx_clkN, core_clk
+     - Input register, 16-entry flop elastic buffer of 65-bit words
+       ``{marker, data}``, 5-bit Gray write and read pointers, sticky overflow.
+   * - ``cmp_deskew`` (``u_deskew``)
+     - core_clk
+     - Lockstep reads, 12-word skew store per lane, marker alignment, merge,
+       deskew output register (``stream_valid``, ``stream_word``,
+       ``stream_marker``).
+   * - ``cmp_ref_stream`` (``u_ref_stream``)
+     - core_clk
+     - Eight reference banks, read multiplexer chain
+       (``u_read_mux_stage0`` to ``3``), stream buffer of ``SLIP + 4`` words,
+       base register, wrap at the reference length.
+   * - ``cmp_window``
+     - core_clk
+     - Window select of ``2*SLIP + 8`` reference samples, fold of mask and
+       tolerance into two bits per channel and position.
+   * - ``cmp_mask_stream`` (``u_mask_stream``)
+     - core_clk
+     - Two 256x64 mask and tolerance RAMs, the three groups that the stream
+       buffer can span.
+   * - ``cmp_compare_array``
+     - core_clk
+     - 4 samples by ``2*SLIP + 1`` offsets by 32 channels, one registered
+       match bit per sample and offset.
+   * - ``cmp_resync``
+     - core_clk
+     - Compare start, armed state, search, survivors, decision, settling
+       interval, base move.
+   * - ``cmp_trigger``
+     - core_clk
+     - ``trig_pulse``, ``trig_position`` and ``trig_timestamp`` registers at
+       the west edge.
+   * - ``cmp_event_log`` (``u_event_log``)
+     - core_clk
+     - One 64-bit entry per search in the 256x64 log RAM.
+   * - ``cmp_ahb_slave``, ``cmp_ahb_bridge``, ``cmp_regs`` (``u_regs``)
+     - hclk, core_clk
+     - AHB-Lite slave, toggle handshake into core_clk, registers and memory
+       windows.
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper
+(``cmp_sram_256x128``, ``cmp_sram_256x64``, ``cmp_clock_gate``, ``cmp_sync``,
+``cmp_reset_sync``). The sizes that follow from ``SLIP``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - formula
+     - SLIP 4
+     - SLIP 8
+     - SLIP 12
+   * - offsets
+     - ``2*SLIP + 1``
+     - 9
+     - 17
+     - 25
+   * - window (samples)
+     - ``2*SLIP + 8``
+     - 16
+     - 24
+     - 32
+   * - stream buffer (words)
+     - ``SLIP + 4``
+     - 8
+     - 12
+     - 16
+   * - comparators per sample bit
+     - ``2*SLIP + 1``
+     - 9
+     - 17
+     - 25
+
+Compare and search rules
+========================
+
+These rules define the reference model. The RTL matches it sample by sample.
+
+Reference length and position
+-----------------------------
+
+``L`` is the programmed reference length in samples, a multiple of 32 from 64
+to 8192. Because ``L`` is a multiple of 32, a mask group never splits at the
+wrap, and because ``L/4`` is even, an aligned pair of reference words never
+splits either. All reference positions are taken modulo ``L``.
+
+Compare start
+-------------
+
+The compare waits until ``CTRL.enable`` is 1 and a valid merged word with
+``stream_marker = 1`` leaves the deskew stage. That word's first sample is
+``t = 0``, the base is set to ``START``, and the unit is armed. The reference
+stream must first fill its buffer, so a marker word counts as a start only
+when it leaves the deskew stage at least ``(SLIP+5)/2 + 5`` core cycles after
+``CTRL.enable`` is set (11 cycles at ``SLIP`` = 8). An earlier marker word is
+compared with nothing, and the compare starts at the next one. ``START`` must
+be less than ``L``; the reference positions of a larger ``START`` are not
+specified. From then on
+``t`` counts the samples of valid words only, so bubbles do not advance it.
+Sample ``t`` is compared with reference position::
+
+   r = (t + base) mod L
+
+Clearing ``CTRL.enable`` stops the compare at once. A search in progress is
+abandoned without a log entry and the compare waits again. Losing alignment
+in the deskew stage (after an overflow or a lane reset) also returns the
+compare to waiting, and ``t`` and the base restart at the next compare start.
+
+Match definition
+----------------
+
+At offset ``o`` (``-SLIP`` to ``+SLIP``) the reference position is
+``p = (r + o) mod L``. Channel ``c`` of sample ``t`` matches at ``o`` when
+either:
+
+* the mask bit of channel ``c`` in the group of ``p`` is 1 (the channel is
+  ignored), or
+* some reference sample at positions ``p - k`` to ``p + k`` (mod ``L``) has the
+  same value on channel ``c`` as the data, where ``k`` is the tolerance code of
+  channel ``c`` in the group of ``p``. Code 3 acts as 2.
+
+The group of ``p`` is ``p / 32``. Mask and tolerance belong to the golden
+samples at ``p`` and do not move with the data. A sample matches at ``o`` when
+all 32 channels match.
+
+For example, let channel 5 have tolerance 1 and let the reference on that
+channel rise between positions ``p`` and ``p + 1``. A data sample at ``p``
+that already shows the new value 1 matches, because position ``p + 1`` lies in
+``p - 1`` to ``p + 1``. With tolerance 0 it mismatches.
+
+Search and survivors
+--------------------
+
+A search starts at sample ``t0`` when all of these hold:
+
+* ``t0`` mismatches at offset 0,
+* the unit is armed and no search runs,
+* ``t0`` is not a settling sample (below).
+
+The search window is samples ``t0`` to ``t0 + 31``. The survivors start as the
+set of offsets at which ``t0`` matches (offset 0 is never among them), and an
+offset leaves the set at each window sample where it mismatches. The search
+ends in one of two ways.
+
+Trigger in the search
+   The set becomes empty at window sample ``t_f``. With no offset matching
+   ``t0``, ``t_f = t0``. The trigger fires for ``t_f`` with position
+   ``(t_f + base) mod L``, and one log entry records the trigger.
+
+Resync
+   Offsets survive ``t0 + 31``. The winner is the survivor of smallest
+   magnitude, and the negative one of a tied pair. One log entry records the
+   resync, and the base moves by the winner.
+
+Settling interval
+-----------------
+
+Let word ``W`` be the word that holds ``t0 + 31``. The base moves, modulo
+``L``, from the sixth valid word after ``W`` (word ``W+6``). The settling
+samples are the samples after ``t0 + 31`` in ``W`` and all samples of the five
+valid words ``W+1`` to ``W+5``. The interval is counted in valid words, so a
+bubble does not shorten it. Settling samples are judged at the winner offset
+against the old base. The first one that mismatches fires the trigger, with
+position ``(t + base + winner) mod L``, and writes no log entry. No search
+starts on a settling sample, because the design never starts a second search
+on a half-moved window. The next search can start at the first mismatching
+sample of word ``W+6`` or later.
+
+The resync unit checks the first settling words against every survivor in
+parallel, because their match bits arrive before the decision. The decision
+then picks the winner's verdict without an extra cycle.
+
+Armed state, trigger and rearm
+------------------------------
+
+The unit is armed at each compare start. A trigger disarms it, and no search
+starts until ``COMMAND.rearm``. A rearm while armed or while the compare waits
+has no effect. A base move that was already decided still takes effect after
+a trigger. A rearm after a trigger in a settling interval arms the unit,
+but the next search still starts no earlier than word ``W+6``, and a settling
+interval fires at most one trigger. A rearm in the same core cycle as a
+trigger takes effect after it, so the unit is armed again.
+
+At a trigger, ``trig_pulse`` is high for exactly one core cycle.
+``trig_position[12:0]`` and ``trig_timestamp[47:0]`` change with the pulse
+and hold until the next trigger. The timestamp is the sample index ``t`` of
+the trigger sample, counted from 0 at compare start. All three outputs are
+zero after a core reset.
+
+Log entry
+---------
+
+Each search writes one 64-bit entry at its decision, at index
+``LOG_COUNT mod 256``, and ``LOG_COUNT`` then increments. A trigger in a
+settling interval writes no entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [47:0]
+     - ``t0``, the first sample of the search window
+   * - [52:48]
+     - winner offset, two's complement, 0 for a trigger
+   * - [56]
+     - outcome, 1 = trigger, 0 = resync
+   * - others
+     - 0
+
+Example: a slip of +3
+---------------------
+
+Let ``L = 8192``, ``START = 100`` and ``SLIP = 8``. From sample 1000 on, the
+data runs three samples ahead of the reference, so data sample ``t`` equals
+reference position ``t + 103``. Offset 0 compares sample 1000 with position
+1100, which differs, so the search starts at ``t0 = 1000`` (lane 0, word 125,
+bits [31:0], merged word 250). Suppose sample 1000 matches at offsets +3
+and -6. Offset -6 fails at sample 1001 and +3 survives the window, which ends
+at sample 1031, the last sample of word ``W = 257``. The winner is +3.
+
+Words 258 to 262 (samples 1032 to 1051) are settling words. They are
+compared at +3 against base 100 and match. From word 263 (sample 1052) the
+base is 103 and offset 0 matches again. ``RESYNC_COUNT`` increments, and with
+``LOG_COUNT = 5`` the entry goes to index 5::
+
+   entry 5    = 0x0003_0000_0000_03E8   (t0 = 1000, offset +3, resync)
+   read 0x2028 -> 0x0000_03E8
+   read 0x202C -> 0x0003_0000
+
+With word 257 in the deskew output register in cycle ``n``, the decision
+register is set in cycle ``n+5``, the base register in ``n+6``, and word 263,
+in the deskew output register in cycle ``n+6``, is the first word selected
+against base 103. Its match bits are registered in cycle ``n+9``. A skipped
+slot anywhere in ``n+1`` to ``n+6`` moves word 263 and the base update one
+cycle later.
+
+Example: a tie and a trigger
+----------------------------
+
+Let channel 0 of the reference repeat ``0, 0, 1, 1`` and let every other
+channel be masked. If the data slips by two samples at ``t0 = 2002``, offsets
+-6, -2, +2 and +6 all match the whole window. The smallest magnitude is 2, the
+tie goes to -2, and the entry is ``0x001E_0000_0000_07D2``.
+
+Now let channel 7 have tolerance 0 and a reference that is 0 from ten
+positions before to ten positions after ``r``, and let data sample
+``t = 5000`` show a 1 on channel 7. No offset matches, so ``t_f = t0 = 5000``.
+The trigger fires with ``trig_timestamp = 5000`` and
+``trig_position = (5000 + base) mod L``, and the entry is
+``0x0100_0000_0000_1388``. With word 1250 in the deskew output register in
+cycle ``n``, ``trig_pulse`` is high in cycle ``n+6``.
+
+Pipeline and latency
+====================
+
+Nothing stalls. A valid bit travels with each word, and the reference stream,
+the window and the resync counters advance only on valid words. The reference
+side runs ahead of the data, so that the folded window for a word is in its
+register when the word reaches the compare array. Edges are counted from the
+core_clk edge that loads a word into the deskew output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - edge
+     - register
+     - planned
+     - limit
+   * - 0
+     - deskew output register (``stream_word``)
+     -
+     -
+   * - 1
+     - transport stage, in step with window select
+     -
+     -
+   * - 2
+     - compare input register, in step with the hi/lo fold
+     -
+     -
+   * - 3
+     - match register
+     -
+     -
+   * - 4
+     - candidate update and mismatch detection
+     -
+     -
+   * - 5
+     - decision register
+     -
+     -
+   * - 6
+     - trigger output register (``trig_pulse``)
+     -
+     -
+   * -
+     - last mismatching word leaving deskew to ``trig_pulse``
+     - 6
+     - 7
+   * -
+     - decision register to base register, window select, hi/lo fold and
+       match register
+     - 4
+     - 6
+
+The two transport stages carry the 128-bit word from the deskew stage at the
+notch corner to the compare array, and fall in step with the window select
+and fold, so they cost no latency.
+
+With no bubble, the five settling words are exactly the words in flight
+between the decision and the first word selected against the moved base: the
+decision for word ``W`` is made at edge 5, the base register loads at edge 6,
+and word ``W+6`` enters the deskew output register at edge 6 and is selected
+at edge 7. A bubble in the settling interval postpones the base update by one
+cycle, because the interval is counted in valid words. The decision-to-compare
+figure is counted without those postponing cycles, since they are not part of
+the loop.
+
+Both latencies are checked by RTL assertions, and the testbench measures them
+(runs ``latency`` and ``move_phase``).
+
+Elastic buffer and deskew
+=========================
+
+Lane buffer
+-----------
+
+Each lane's input register captures ``laneN_data`` and ``laneN_marker`` on
+every ``rx_clkN`` edge. The write side writes the register into the next of
+16 entries while it is out of reset and does not see the buffer full. It sees
+full when the write pointer minus the synchronized read pointer equals 16.
+The word is then dropped, the sticky overflow bit in rx_clk sets, and a toggle
+carries the event into core_clk. Words that arrive while the write side is in
+reset are dropped without an overflow.
+
+The pointers are 5 bits, Gray coded, and each crosses through a two-flop
+``cmp_sync``. The core side reads an entry into ``read_word_q``. An entry is
+read no earlier than two core edges after the first synchronizer stage could
+have seen its write, at least 2 ns after the rx edge that wrote it, so a
+900 ps read path leaves about 1 ns for clock insertion and skew between the
+two trees.
+
+Lockstep start
+--------------
+
+After a core reset, a lane reset seen in core_clk, or an overflow event in any
+lane, lockstep and alignment end and the start repeats for all four lanes.
+Until lockstep begins, a lane that shows more than four words has its oldest
+word read and dropped, one a cycle. Lockstep begins in the first cycle in which
+every lane's read side is out of reset and every lane shows at least four
+words. That start cycle still drops the oldest word of a lane that shows five,
+so every lane enters lockstep with four visible words, and the first read slot
+is attempted in the next cycle.
+
+In lockstep a read slot pops one word from each lane. Slots are attempted every
+other cycle. An attempt that finds any lane empty is skipped for all lanes and
+retried in the next cycle, leaving a one-word bubble in the merged stream.
+Lockstep never drops a sample.
+
+Fill and margin
+---------------
+
+The lanes are recovered from the core's reference, so over time each lane
+writes exactly one word per two core cycles and lockstep reads at the same
+rate. The buffers absorb only phase wander (one lane word either way) and the
+crossing.
+
+* The core side sees a write 1.0 to 2.8 ns late (Gray bus up to 0.8 ns, then
+  two core stages), so up to two written words are not yet visible.
+* Lockstep starts with four visible words, or five in a lane whose drop falls
+  due in the start cycle. The real fill at the start is therefore 4 to 7 words.
+* Wander moves the fill by one word either way and the read phase within a
+  slot by one more, so the real fill stays between 2 and 8 words.
+* The write side sees the read pointer up to three words late (Gray bus plus
+  two rx_clk stages and sampling), so it sees at most 11 of 16 entries.
+
+That leaves five entries before a false full. The skew between lanes is not
+held here.
+
+Skew store and alignment
+------------------------
+
+Each lane's popped words enter a 12-word skew store in core_clk with exact
+pointers. While not aligned, the deskew stage watches for markers. The first
+slot with a marker in any lane opens a window of 12 slots. When every lane
+has shown a marker inside the window (latest marker slot minus earliest at
+most 11), lane ``l`` gets the delay::
+
+   d(l) = latest marker slot - marker slot of lane l
+
+From the latest marker's slot on, the merged output carries lane ``l``'s word
+from ``d(l)`` slots earlier, so the four marker words merge into one slot.
+``STATUS.aligned`` is then 1.
+
+Alignment error
+   If the window closes with a lane missing, an alignment error event sets
+   ``STATUS`` bit 5, the window is dropped, and alignment restarts at the next
+   marker seen in a slot after the window.
+
+Marker error
+   Once aligned, a slot in which some but not all of the four delayed words
+   carry the marker raises a marker error event (``STATUS`` bit 6). The slot
+   is otherwise forwarded normally and alignment is kept.
+
+``stream_marker`` is 1 on the lo word of a slot in which all four delayed
+words carry the marker.
+
+Skew budget
+-----------
+
+A true skew of 8 lane words (16 ns between marker arrivals) appears as a larger
+spread of marker read slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - contribution
+     - words
+   * - true skew between the earliest and latest lane
+     - 8
+   * - wander, one word on each of those two lanes in opposite directions
+     - 2
+   * - synchronizer uncertainty at the lockstep start (each lane's visible
+       count lags its writes by 1.0 to 2.8 ns, a spread below one word)
+     - 1
+   * - marker slot spread, latest minus earliest
+     - 11
+
+The skew store must hold the earliest lane's marker word and the 11 words
+behind it, so it has 12 entries and the window is 12 slots (Kerkrade-CMP
+architecture, Elastic buffer and skew budget, as revised in the design
+review, S1). By this count a skew of 8 words with one word of wander per lane
+aligns. Skews
+of 9 to 13 words can align or fail depending on the phases. A skew of 14 words
+or more on steady phases (no wander) always fails, because its spread is at
+least 12 slots.
+
+The one word of start uncertainty assumes that each lane enters lockstep with
+four visible words. Without the drop in the start cycle, a lane that shows five
+words there would begin one word earlier. A cycle model of the start rule
+(random lane phases, Gray delays from 0 to 0.8 ns, a metastable first stage
+near the edge) found a spread of 12 slots in about 1.5% of starts at 8 words of
+skew with opposite wander when the start cycle did not drop, and none with the
+drop. Run ``skew8`` exercises the start.
+
+Overflow and lockstep restart
+-----------------------------
+
+An overflow means that a lane has lost a word, so its words no longer line up
+with the other lanes. An overflow event therefore sets ``STATUS`` bit ``8+N``,
+ends lockstep and alignment for all lanes and returns the compare to waiting,
+and the lockstep start repeats. The merged stream resumes at the next complete
+set of markers.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 60
+
+   * - memory
+     - macro
+     - count
+     - organisation
+   * - reference
+     - fakeram_256x128
+     - 8
+     - Word address ``A[10:0]``: ``A[0]`` even or odd bank, ``A[10:9]`` pair,
+       ``A[8:1]`` row. Bank ``b = 2*A[10:9] + A[0]``
+       (``u_ref_stream/u_bank0`` to ``u_bank7``). Word ``a`` holds samples
+       ``4a`` to ``4a+3``, sample ``4a+j`` in bits ``[32j+31:32j]``. One pair
+       reads in a cycle.
+   * - mask and tolerance
+     - fakeram_256x64
+     - 2
+     - Address is the group. RAM 0 = ``{16'b0, tolerance ch 15..0,
+       mask[15:0]}``, RAM 1 = ``{16'b0, tolerance ch 31..16, mask[31:16]}``.
+   * - event log
+     - fakeram_256x64
+     - 1
+     - Ring of 256 entries in the format of the log entry above.
+
+The macros have no write mask, so software writes an entry through a staging
+register and commits it on the entry's last word. Reference and mask memory
+belong to the compare while ``CTRL.enable`` is 1 and to the AHB side while it
+is 0. The log RAM is shared, with logging first. The software view is in the
+Kerkrade-CMP interface specification, Memory windows.
+
+Reference stream buffer
+-----------------------
+
+For the next word, whose first sample has reference position ``base``, the
+window needs positions ``base - SLIP - 2`` to ``base + SLIP + 5``. A move of
+up to ``SLIP`` must not need an SRAM read inside the resync loop, so the
+stream buffer holds the window of any base within ``SLIP`` of the current
+one::
+
+   base - 2*SLIP - 2  to  base + 2*SLIP + 5     (4*SLIP + 8 samples)
+
+At SLIP 8 that is 40 samples. Depending on ``base mod 4`` they span 10 or 11
+words, and because the banks are read in aligned pairs ``(2m, 2m+1)`` the
+buffer always holds whole pairs. For ``base = 101`` the range is 83 to 122,
+words 20 to 30, and word 30 arrives only with word 31. Every phase fits in six
+pairs, so the buffer holds ``SLIP + 4`` words, 12 at SLIP 8. A two-word read
+per cycle refills it within three cycles of a move, and searches are at least
+eight words apart.
+
+The mask stream needs positions ``base - 2*SLIP`` to ``base + 2*SLIP + 3``,
+at most 52 samples at SLIP 12, which touch at most three 32-sample groups.
+It keeps three entries.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - source
+     - setup uncertainty
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - chip PLL
+     - 30 ps
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 2.0 ns
+     - 10 ns
+     - PHY, one per lane, asynchronous to all others, phase wanders
+     - 60 ps
+   * - ``hclk``
+     - 4.0 ns
+     - 10 ns
+     - fabric, asynchronous
+     - 120 ps
+
+Hold uncertainty is 8 ps for every clock. Setup is checked at SS, 0.63 V,
+100 C with OCV, hold also at FF. In shift mode every clock runs at 10 ns from
+the tester and ``test_mode`` is 1.
+
+Crossings
+---------
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold`` on its named start and end points, never by clock
+groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - crossing
+     - direction
+     - bound and reason
+   * - write Gray pointer (``write_gray_q`` to ``u_write_gray_sync``)
+     - rx_clkN to core
+     - 800 ps source to synchronizer, bit-to-bit spread 200 ps, so that a
+       sample sees at most one changing bit
+   * - read Gray pointer (``read_gray_q`` to ``u_read_gray_sync``)
+     - core to rx_clkN
+     - the same. Before lockstep it can change every core cycle.
+   * - buffer read (``entry_q`` to ``read_word_q``)
+     - rx_clkN to core
+     - 900 ps, because an entry is read at least 2 ns after its write
+   * - overflow toggle (``overflow_toggle_q`` to ``u_overflow_sync``)
+     - rx_clkN to core
+     - one receiving period
+   * - bridge request (``request_toggle_q`` to ``u_request_sync``, held
+       fields ``held_*_q``)
+     - hclk to core
+     - one receiving period. The fields are held from before the toggle
+       until the acknowledge returns.
+   * - bridge response (``acknowledge_toggle_q`` to ``u_acknowledge_sync``,
+       ``response_*_q``)
+     - core to hclk
+     - one receiving period, same reason
+   * - foreign resets (``u_core_reset_sync``, ``u_lane_reset_sync``,
+       ``u_hreset_sync``)
+     - each domain
+     - two-flop ``cmp_sync``, assertion and release
+
+Port timing
+-----------
+
+The port budgets leave these margins inside the block. Insertion delay adds
+to the output path and to the hold requirement of inputs, so the port
+registers sit close to their pins on short branches.
+
+* Trigger outputs: 1000 ps period, minus 500 ps output delay, minus 30 ps
+  uncertainty leaves 470 ps for core_clk insertion, clock-to-output and the
+  wire to the west edge. At the 350 ps insertion limit, 120 ps remain.
+* Lane inputs: the data arrives 0.1 to 0.8 ns after the ``rx_clkN`` pin edge.
+  Setup leaves about 1.1 ns plus insertion. Hold needs the input path to be
+  longer than the insertion delay of the input register's clock plus its hold
+  time minus 92 ps, so the lane trees are kept shallow near the pins.
+* AHB: 4000 ps minus 1800 ps minus 120 ps leaves about 2 ns for each of the
+  input and output paths. The input hold margin is the insertion delay of the
+  hclk tree, met by hold buffers where needed.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - reset
+     - own domain
+     - in its own domain
+     - seen in other domains
+   * - ``core_rst_n``
+     - core_clk
+     - ``u_core_reset_sync`` (``cmp_reset_sync``) drives ``core_reset_n``,
+       the synchronous reset of every core flop
+     - ``cmp_sync`` in each lane's rx_clk holds that lane's write side, and
+       one in hclk clears the hclk half of the bridge while the slave answers
+       ERROR
+   * - ``rx_rstN_n``
+     - rx_clkN
+     - ``u_rx_reset_sync`` resets the lane's write side
+     - ``u_lane_reset_sync`` in core_clk resets the lane's read side and ends
+       lockstep and alignment
+   * - ``hresetn``
+     - hclk
+     - reset synchronizer in the slave resets the slave and the hclk half of
+       the bridge
+     - ``u_hreset_sync`` in core_clk clears the core half of the bridge.
+       Registers keep their values.
+
+A reset in its own domain asserts asynchronously and ends synchronously. A
+foreign reset is synchronized through two flops in both directions of its
+edge and acts as a synchronous reset there, so a domain that keeps running
+never sees a reset change between its edges (Kerkrade-CMP design review, S2).
+Every flop except the two inside each ``cmp_reset_sync`` has a synchronous
+reset, so all of them become scan flops. A toggle or pointer is cleared only
+while the side that receives it is held in reset too, and each minimum
+length below guarantees that.
+
+Minimum reset lengths
+---------------------
+
+Each reset must stay low until every domain it reaches has taken it on an
+edge and cleared the toggle or pointer that the other side reads. The
+slowest clock a reset has to cross sets its length. The lengths are stated
+in the Kerkrade-CMP interface specification, Resets, and derived here.
+
+``core_rst_n``, 16 ns
+   The slowest domain it reaches is hclk. The first hclk edge can come up to
+   one period (4 ns) after assertion and, if the first stage goes metastable,
+   it is taken one edge later. The second stage passes it on the next edge,
+   and one more edge is needed with the hclk half held to clear
+   ``request_toggle_q``. That is four hclk periods. Without the fourth, the
+   core half could leave reset while the hclk toggle still reads 1, see a new
+   request and commit a zeroed staging register (design review, R2). In the
+   lanes the same count takes four rx_clk periods (8 ns), well inside.
+
+``rx_rstN_n``, 8 ns
+   The write side takes it on its first rx_clk edge (2 ns). The core side sees
+   it within three core periods (two stages and one of uncertainty) and clears
+   ``read_gray_q`` on the next edge, 4 ns after assertion. One more rx_clk
+   period with both sides held, and rounding up to whole rx_clk periods,
+   gives four rx_clk periods.
+
+``hresetn``, 16 ns
+   The slave and the hclk half take it on the first hclk edge, up to 4 ns
+   after assertion, and clear ``request_toggle_q`` there. The core half sees
+   it within three core periods and clears ``acknowledge_toggle_q`` and its
+   request synchronizer. The core half must still be held when the hclk half
+   clears its toggle, so the reset must last at least one hclk period plus
+   two core periods. Four hclk periods, the same count as for ``core_rst_n``,
+   cover this with margin.
+
+Longer resets are always allowed. When resets overlap, each domain leaves
+reset on its own schedule and the order is free, because every synchronizer
+restarts from the reset value of what it carries. What each reset does at the
+ports, alone and together, is given in the Kerkrade-CMP interface
+specification, Resets.
+
+Scan
+====
+
+The block is full scan with ten chains, none crossing a clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - contents
+     - flops (plan estimate)
+   * - 0 to 4
+     - core_clk
+     - deskew, reference stream, window, compare, resync, trigger, log,
+       registers, core half of the bridge
+     - about 1,700 each
+   * - 5 to 8
+     - rx_clk0 to rx_clk3
+     - lane N input register, entries, write side, read pointer synchronizer
+     - about 1,100 each
+   * - 9
+     - hclk
+     - AHB slave, hclk half of the bridge
+     - about 300
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects
+shift. ``test_mode`` bypasses every ``cmp_reset_sync``, whose two flops stay
+off the chains, and enables the test pin of every clock gate. In shift mode
+each clock port runs at 100 MHz, so a core chain of 1,700 flops loads in
+17 us. A scan shift simulation through every chain is part of the checks.
+
+Floorplan
+=========
+
+The outline is an L. The lane PHY sits in a notch cut from the northeast
+quarter, as wide as half the bounding box. The reference banks fill the east
+arm below the notch, and everything else sits in the west column.
+
+::
+
+    y=H  +---------------------------+
+         | log   mask RAMs  lanes 0-1 |  notch (lane PHY)
+         | RAM              buffers   |<- lane 0-1 pins on the notch's west edge
+         |                  deskew    |
+   trig->| resync  compare  ref stream+-------------------------------------------+
+   pins  | trigger array    window    | lane 2-3 pins near the corner            |
+         |                            | Bp|ch|Bp  Bp|ch|Bp  Bp|ch|Bp  Bp|ch|Bp    |
+         | AHB slave, bridge, regs    | eight reference banks                    |
+    y=0  +---------------------------+-------------------------------------------+
+         x=0        AHB pins       x=W/2                                       x=W
+
+Bank row
+--------
+
+The eight banks (16.72 um by 84 um each) stand in one row of four facing
+pairs. In each pair the west bank is mirrored (MY) and the east bank is R0,
+so both pin edges face a shared 5 um channel. Neighbouring pairs are 1 um
+apart back to back, with no halo inside the row. The row is::
+
+   8 x 16.72 + 4 x 5 + 3 x 1 = 156.76 um
+
+against an arm of ``W/2 = 156`` um at ``W = 312`` um. The row is placed flush
+with the east edge, so its west end lies 0.76 um inside the west column. The
+bank read multiplexer is a chain of 2:1 stages, one in each channel
+(``u_read_mux_stage0`` at pair 0, nearest the west column, to
+``u_read_mux_stage3`` at the east end), so only 256 wires run west over the
+banks on M6. At the 64 nm M6 pitch they need 16.4 um of the bank height.
+
+The arm is 90 um high: the 84 um banks and a 6 um row strip between the banks
+and the notch edge, which carries the SRAM clock branch and the escape of the
+lane 2 and 3 pins.
+
+Outline
+-------
+
+Utilization here is placed standard cell area plus macro area over the area
+of the L. With 8,500 um2 of cells including scan and 13,343 um2 of macros
+(8 x 1,404.5 plus 3 x 702.2), the L at 53% needs::
+
+   (8,500 + 13,343) / 0.53 = 41,213 um2
+
+With the arm 90 um high, the L's area is ``90*W + (W/2)*d`` for a notch depth
+``d``. At ``W = 312`` um::
+
+   d = (41,213 - 90 x 312) / 156 = 84.2 um,   H = 90 + d = 174.2 um
+
+so the outline is about 312 um by 174 um with a notch of 156 um by 84 um. The
+notch stays inside the northeast quarter while ``d <= H/2``, that is while
+``d <= 90`` um or the L's area is at most ``135*W = 42,120`` um2. At ``W = 312``
+um this allows up to 8,980 um2 of cells, 5.7% over the estimate.
+
+Recomputing at RTL freeze
+-------------------------
+
+At RTL freeze the outline is recomputed from the synthesized cell area after
+scan insertion, ``A_cells``, and then fixed:
+
+#. ``A_L = (A_cells + 13,343) / 0.53``.
+#. If ``A_L <= 135*W`` with ``W = 312`` um: keep ``W``, set
+   ``d = (A_L - 90*W) / (W/2)`` and ``H = 90 + d``.
+#. Otherwise: the notch depth is held at ``H/2``, so ``H = 180`` um,
+   ``d = 90`` um and ``W = A_L / 135``. The arm grows with ``W`` and the bank
+   row stays flush with the east edge.
+#. Round ``W`` and ``H`` up to the placement grid.
+
+The arm always keeps the bank row and the strip, and the notch keeps half the
+width.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - placement
+   * - lanes 0 and 1, with ``rx_clk0``, ``rx_clk1`` and their resets
+     - notch west edge (``x = W/2``)
+     - within about 40 um of the inner corner, each lane's clock in the
+       middle of its pins
+   * - lanes 2 and 3, with ``rx_clk2``, ``rx_clk3`` and their resets
+     - notch south edge (``y = 90`` um)
+     - the same
+   * - trigger
+     - west edge
+     - beside the trigger registers
+   * - ``core_clk``, ``core_rst_n``
+     - west edge
+     - near the middle
+   * - AHB-Lite, ``hclk``, ``hresetn``
+     - south edge of the west column
+     -
+   * - test ports
+     - south edge of the west column
+     -
+
+Each inner edge carries two lanes of 67 pins. At four M4 or M5 tracks per pin
+(192 nm) they need about 26 um, inside the 40 um allowed. The exact order is
+written by the pin placement script in ``flow/`` and listed in the
+integration notes.
+
+Power and clock trees
+=====================
+
+Routing and grid
+----------------
+
+Signals route on M2 to M7. M8 and M9 carry power only. The grid has M1 and M2
+rails, M5 and M6 straps (M5 over the SRAMs to reach their M4 supply pins),
+sparse vertical M7 straps that join M6 to M8 (both horizontal), and an M8/M9
+mesh whose M9 straps are the block's supply pins. Vias between M6 and M7 and
+between M8 and M9 use the cut pitches that the kit needs.
+
+The static IR drop limit is 3% per rail. The macros draw 4.5 mW per 256x128
+and 3 mW per 256x64, 45 mW in all, and 36 mW of it sits in the arm, so the arm
+gets the densest straps. Cell power comes from the activity of the throughput
+run.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - span
+     - limits
+   * - core_clk
+     - whole L, rooted near the middle of the west column, M5 clock wiring
+     - skew 80 ps, insertion 350 ps
+   * - reference bank branch
+     - spine along the 6 um strip above the bank row, one leaf buffer at the
+       top of each channel, balanced by hand to the register tree's mean
+       latency
+     - part of core_clk
+   * - rx_clk0 to rx_clk3
+     - local to each lane buffer
+     - skew 80 ps, insertion 350 ps against the PHY's launch
+   * - hclk
+     - AHB slave and hclk half of the bridge
+     -
+
+The three small SRAMs join the register tree where they sit. The bank clock
+pins stay off the tool's macro tree because the far pair is about 129 um of
+wire from the nearest register leaf (design review, R7). SLVT is held under
+28% of the cells.
+
+The eight Gray pointer buses (a write and a read pointer per lane) are
+reported for bit-to-bit spread (200 ps) and source-to-synchronizer delay
+(800 ps), and the elastic-buffer read paths against 900 ps.
+
+Verification plan
+=================
+
+The testbench is self-checking and compares the trigger outputs, the log and
+the registers with the reference model written from this specification. It
+runs on RTL and on the netlists. Unless a run names a ``SLIP``, it uses
+``SLIP = 8``. Run names are given as ``test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - run
+     - what it does and checks
+     - rule or review item
+   * - ``smoke``
+     - aligned lanes, data equal to the reference, no trigger, every sample
+       compared
+     - compare start, sample order
+   * - ``lane_order``
+     - a distinct pattern per lane and half word, checked by forcing single
+       mismatches at known samples
+     - sample order
+   * - ``mask``
+     - masked channels, masks that change at group boundaries, slips that
+       move ``r`` across a boundary
+     - match definition, groups
+   * - ``tolerance``
+     - edges early and late by 1 to 3 samples with codes 0 to 3
+     - match definition
+   * - ``slip_sweep``
+     - every slip from ``-SLIP`` to ``+SLIP``, winner and log entry
+     - search, survivors, log entry
+   * - ``tie``
+     - the repeating pattern of the tie example
+     - tie rule
+   * - ``search_trigger``
+     - no survivor at ``t0``, last survivor lost mid-window, trigger
+       position and timestamp
+     - trigger in the search
+   * - ``settling_trigger``
+     - a mismatch in each settling word and in the tail of ``W``, no log
+       entry, base move still taken
+     - settling interval, trigger position
+   * - ``settling_bubble``
+     - a skipped slot in each of the five cycles after a window ends
+     - settling interval in valid words, R3
+   * - ``move_phase``
+     - moves of ``+SLIP`` and ``-SLIP`` at each value of ``base mod 4``,
+       first compare within 6 cycles
+     - stream buffer, R4, latency
+   * - ``wrap``
+     - ``±SLIP`` moves across the wrap at ``L`` = 64, 4096 and 8192
+     - reference length and wrap, R5
+   * - ``slip4``, ``slip12``
+     - ``move_phase`` and ``wrap`` at ``SLIP`` = 4 and 12
+     - parameter range
+   * - ``rearm``
+     - no search after a trigger until rearm, rearm while armed or waiting,
+       rearm during settling
+     - armed state
+   * - ``enable_abort``
+     - clear ``CTRL.enable`` mid-search and mid-settling, enable again
+     - compare start, waiting
+   * - ``latency``
+     - trigger latency and decision-to-compare latency against their limits
+     - pipeline
+   * - ``skew8``
+     - lanes skewed by exactly 8 words, opposite one-word wander on the first
+       and last lanes, slowest synchronizer timing, every sample from the
+       markers on compared, no overflow, repeated over random phases
+     - skew budget, R1, S1, exit criterion
+   * - ``skew_sweep``
+     - skews of 0 to 8 words at random phases and wander
+     - alignment
+   * - ``skew14``
+     - 14 words of skew on steady phases gives an alignment error, then the
+       lanes align on later markers
+     - alignment error
+   * - ``marker_error``
+     - one lane's marker missing or extra after alignment
+     - marker error
+   * - ``overflow_restart``
+     - one lane's clock runs fast until it overflows
+     - overflow, lockstep restart, S3
+   * - ``wander``
+     - sustained phase wander with bubbles, no sample lost
+     - lane buffer fill
+   * - ``throughput``
+     - sustained workload of mixed slips and long matching runs, measures
+       samples per core cycle (at least 4.0) and writes the activity for power
+     - throughput
+   * - ``log_ring``
+     - more than 256 entries, ring index and ``LOG_COUNT``
+     - log entry
+   * - ``log_torn``
+     - an entry overwritten between the reads of its two words
+     - log holding register, R6
+   * - ``log_collision``
+     - AHB log reads in the cycle of a log write, same and other entry
+     - log RAM priority
+   * - ``ahb_map``
+     - reset values and access of every register, unmapped addresses,
+       unsupported sizes and alignments, IDLE and BUSY
+     - interface, ERROR rules
+   * - ``ahb_memory``
+     - reference and mask writes and reads through staging, shared staging,
+       a commit without the first three words
+     - staging and commit
+   * - ``ahb_enabled``
+     - memory accesses and ``START`` and ``LENGTH`` writes while enabled,
+       refused ``LENGTH`` values
+     - ERROR rules, R5
+   * - ``status_sticky``
+     - every sticky bit set and cleared, clear in the cycle of a new event
+     - status
+   * - ``reset_core``
+     - ``core_rst_n`` alone after an odd and an even number of transfers,
+       during a transfer and in mid-traffic, an access in the first hclk cycle
+       after it ends, memory and registers checked afterwards
+     - reset rules, R2
+   * - ``reset_lane``
+     - each ``rx_rstN_n`` alone in mid-traffic, lockstep restart, words in
+       the first rx cycle after it ends
+     - reset rules
+   * - ``reset_hclk``
+     - ``hresetn`` alone during and between transfers, an access in the first
+       cycle after it ends, registers kept
+     - reset rules
+   * - ``reset_min``
+     - every reset at its minimum length, alone and together, from a random
+       start state, in each cycle of a bridge transfer and of a pointer
+       crossing
+     - minimum lengths, S2
+   * - ``xprop_reset``
+     - four-state simulation: no control output unknown after reset
+     - reset values
+   * - ``scan_shift``
+     - shift through every chain in shift mode
+     - scan
+
+The floorplan, clock and power items (R7, R8, R9) are covered by flow checks,
+listed in the Kerkrade-CMP design review.
