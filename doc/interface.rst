@@ -413,7 +413,7 @@ Bits that are not listed read as 0 and are ignored on write, except in
      - [7:0]
      - slip
      - ``SLIP``
-     - the build's ``SLIP``, 8 by default
+     - the build's ``SLIP``, 4 in this build
 
 Only the core reset resets these registers. ``hresetn`` and the lane resets
 leave them as they are.

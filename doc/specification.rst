@@ -12,12 +12,16 @@ the stream through slips of up to ``SLIP`` samples, and raises a trigger when
 the stream leaves the reference by more than its mask, edge tolerance and slip
 window allow. Each search is logged with a 48-bit timestamp.
 
-The block is one flat ASAP7 macro, ``kerkrade_cmp``, with eleven SRAM macros
-and about 48,000 placed cells, closed at a 1.0 GHz core clock. It compares
-four samples (one 128-bit word) in every core cycle and never stalls. The
-parameter ``SLIP`` is the half width of the slip window, 8 by default and legal
-from 4 to 12. It changes the compare array and the buffers, never the
-throughput.
+The block is one flat ASAP7 macro, ``kerkrade_cmp``, with eleven SRAM macros,
+closed at a 1.0 GHz core clock. It compares four samples (one 128-bit word) in
+every core cycle and never stalls. The parameter ``SLIP`` is the half width of
+the slip window, legal from 4 to 12. It changes the compare array and the
+buffers, never the throughput. The plan sized the block at ``SLIP`` = 8 and
+about 48,000 placed cells. The first synthesis gave 59,894 cells at
+``SLIP`` = 4, 67,553 at 6 and 73,341 at 8 (ASAP7, mapped without ABC), so the
+block is built with ``SLIP`` = 4, the value that comes nearest the planned
+count. Worked examples below use ``SLIP`` = 8 where the plan does; every rule
+is stated for any legal ``SLIP``.
 
 This document gives the design and every rule that the reference model and the
 testbench follow. The ports, registers, address map and the outcome of
@@ -955,8 +959,8 @@ Verification plan
 
 The testbench is self-checking and compares the trigger outputs, the log and
 the registers with the reference model written from this specification. It
-runs on RTL and on the netlists. Unless a run names a ``SLIP``, it uses
-``SLIP = 8``. Run names are given as ``test=NAME``.
+runs on RTL and on the netlists, at the built ``SLIP``, which it reads from
+the ``PARAMETERS`` register. Run names are given as ``test=NAME``.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
 // Kerkrade-CMP compare-to-reference trigger, top level
 module kerkrade_cmp #(
-  parameter int SLIP = 8
+  parameter int SLIP = 4
 ) (
   // core
   input  logic        core_clk,
