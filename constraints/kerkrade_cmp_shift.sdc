@@ -1,0 +1,139 @@
+# Kerkrade-CMP scan shift mode (ps, fF)
+
+# Clocks
+# The tester drives every clock port at 100 MHz in phase, so the six clocks
+# are timed together here.
+foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk} {
+  create_clock -name $clock -period 10000 [get_ports $clock]
+  set_clock_uncertainty -setup 300 [get_clocks $clock]
+  set_clock_uncertainty -hold 8 [get_clocks $clock]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Test controls
+# Test mode bypasses the reset synchronizers and opens every clock gate.
+set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes its scan input while shifting.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Every port is timed by the tester, 4 ns each way from the mean clock
+# arrival of its own domain.
+source /opt/signoff/sdc.tcl
+
+# core_clk: trigger, core reset, five chains and the test controls
+set outside [at_mean_arrival core_clk]
+set inputs [get_ports {core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set outputs [get_ports {trig_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# rx_clkN: lane N, its reset and chain 5 + N
+foreach lane {0 1 2 3} {
+  set chain [expr {5 + $lane}]
+  set outside [at_mean_arrival rx_clk$lane]
+  set inputs [get_ports [list lane${lane}_data* lane${lane}_marker rx_rst${lane}_n "scan_in\[$chain\]"]]
+  set outputs [get_ports "scan_out\[$chain\]"]
+  set_input_delay {*}$outside -max 4000 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 4000 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}
+
+# hclk: AHB-Lite, its reset and chain 9
+set outside [at_mean_arrival hclk]
+set inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[9]}]
+set outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[9]}]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Crossings
+# While shifting, every scan flop takes its scan input, so the functional
+# crossings carry nothing. They keep their functional bounds, so both modes
+# ask the same of the layout, and no hold check between separate trees.
+
+# Lane buffer crossings, rx_clkN and core_clk
+# Each bound runs from the launching clock to the named first stage or
+# capture register. Synthesis renames and merges the launching registers (the
+# top Gray bit is also the binary pointer's top bit), so they are not named.
+foreach lane {0 1 2 3} {
+  set buffer u_lane_buffer$lane
+  set rx_clock [get_clocks rx_clk$lane]
+  set core_clock [get_clocks core_clk]
+
+  # Gray pointers change one bit per write or read, so the bus needs only the
+  # specification's 800 ps source-to-synchronizer bound, and no hold check.
+  set to [get_pins $buffer/u_write_gray_sync/stage1_q*/D]
+  set_max_delay -ignore_clock_latency 800 -from $rx_clock -to $to
+  set_false_path -hold -from $rx_clock -to $to
+  # read pointer, the same rule
+  set to [get_pins $buffer/u_read_gray_sync/stage1_q*/D]
+  set_max_delay -ignore_clock_latency 800 -from $core_clock -to $to
+  set_false_path -hold -from $core_clock -to $to
+
+  # An entry is read only after its write has passed the write-pointer
+  # synchronizer, so the path is bounded by the elastic-buffer read limit.
+  # The read register drives the read_word output and takes its name.
+  set to [get_pins $buffer/read_word*/D]
+  set_max_delay -ignore_clock_latency 900 -from $rx_clock -to $to
+  set_false_path -hold -from $rx_clock -to $to
+
+  # The overflow toggle enters a two-flop synchronizer.
+  set to [get_pins $buffer/u_overflow_sync/stage1_q*/D]
+  set_max_delay -ignore_clock_latency 900 -from $rx_clock -to $to
+  set_false_path -hold -from $rx_clock -to $to
+
+  # The lane's reset state enters core_clk through a two-flop synchronizer.
+  set to [get_pins $buffer/u_lane_reset_sync/stage1_q*/D]
+  set_max_delay -ignore_clock_latency 900 -from $rx_clock -to $to
+  set_false_path -hold -from $rx_clock -to $to
+}
+
+# AHB-Lite bridge crossings, hclk and core_clk
+set bridge u_ahb_bridge
+set bus_clock [get_clocks hclk]
+set core_clock [get_clocks core_clk]
+
+# The request toggle enters a two-flop synchronizer.
+set to [get_pins $bridge/u_request_sync/stage1_q*/D]
+set_max_delay -ignore_clock_latency 900 -from $bus_clock -to $to
+set_false_path -hold -from $bus_clock -to $to
+
+# The held request stays still from the toggle until the acknowledge, and the
+# core reads it only after the synchronized toggle plus one register.
+set to [get_pins [list $bridge/bus_address*/D $bridge/bus_write*/D $bridge/bus_wdata*/D]]
+set_max_delay -ignore_clock_latency 900 -from $bus_clock -to $to
+set_false_path -hold -from $bus_clock -to $to
+
+# The acknowledge toggle enters a two-flop synchronizer.
+set to [get_pins $bridge/u_acknowledge_sync/stage1_q*/D]
+set_max_delay -ignore_clock_latency 900 -from $core_clock -to $to
+set_false_path -hold -from $core_clock -to $to
+
+# The response changes only with the acknowledge toggle, and the slave reads
+# it only after that toggle has passed its synchronizer.
+set to [get_pins [list u_ahb_slave/state_q*/D u_ahb_slave/*hrdata*/D u_ahb_slave/*hresp*/D u_ahb_slave/*hreadyout*/D]]
+set_max_delay -ignore_clock_latency 900 -from $core_clock -to $to
+set_false_path -hold -from $core_clock -to $to
