@@ -1,0 +1,104 @@
+# Kerkrade-CMP implementation on OpenROAD-flow-scripts (ASAP7)
+#
+# Each stage runs when the content of its inputs changes, whatever their
+# dates: a stage's stamp is a hash of its input files, its settings and the
+# stamp of the stage before it.
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD     ?= build/flow
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The flow times the functional mode, in which scan_en is left free.
+FLOW_SDC  ?= constraints/kerkrade_cmp_func.sdc
+
+FLOW_DIR := $(abspath flow)
+WORK     := $(abspath $(BUILD))
+STAMPS   := $(WORK)/stamps
+RESULTS  := $(WORK)/results/asap7/kerkrade_cmp/base
+REPORTS  := $(WORK)/reports/asap7/kerkrade_cmp/base
+LOGS     := $(WORK)/logs/asap7/kerkrade_cmp/base
+
+export KCMP_RTL_FILES = $(abspath $(RTL_FILES))
+export KCMP_SDC_FILE  = $(abspath $(FLOW_SDC))
+export KCMP_FLOW_DIR  = $(FLOW_DIR)
+export KCMP_BUILD     = $(WORK)
+
+# The platform's list bars SDF* and ICG*. The RTL's clock gates are ICGx1
+# and the scan swap needs SDFH, so the list is set here, on make's command
+# line, where the platform cannot overwrite it. DFFHQx4 has no scan twin.
+DONT_USE_BASE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+DONT_USE_SYNTH := $(DONT_USE_BASE) SDF* ICG*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+
+# Stage inputs
+SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/synth.mk scripts/synth_cells.py
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
+                   flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/restore_sdc.tcl
+PLACE_INPUTS     = flow/place.mk flow/mux_channels.tcl flow/place_repair.tcl flow/scan_enable_tree.tcl
+
+# run_stage NAME, UPSTREAM, INPUTS, SETTINGS, COMMAND
+define run_stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null; for f in $(3); do echo "$$f"; cat "$$f"; done; echo '$(4)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(STAMPS)/$(1).sha ] && [ "$$(cat $(STAMPS)/$(1).sha)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1).sha; \
+	  echo "$(1): running"; \
+	  start=$$(date +%s); \
+	  ( $(5) ) || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(STAMPS)/$(1).time; \
+	  echo $$hash > $(STAMPS)/$(1).sha; \
+	fi
+endef
+
+.PHONY: all synth floorplan place ci-place place-report place-congestion outline clean-flow
+
+all: place
+
+synth:
+	$(call run_stage,synth,none,$(SYNTH_INPUTS),$(DONT_USE_SYNTH),\
+	  rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt && \
+	  $(ORFS) synth DONT_USE_CELLS='$(DONT_USE_SYNTH)' && \
+	  $(PYTHON_EXE) scripts/synth_cells.py $(REPORTS)/synth_stat.txt > $(REPORTS)/synth_cells_by_module.txt)
+
+floorplan: synth
+	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(DONT_USE_BASE),\
+	  $(ORFS) do-floorplan DONT_USE_CELLS='$(DONT_USE_BASE)')
+
+place: floorplan
+	$(call run_stage,place,floorplan,$(PLACE_INPUTS) scripts/place_report.tcl scripts/layout_image.tcl,$(DONT_USE_BASE),\
+	  $(ORFS) do-place DONT_USE_CELLS='$(DONT_USE_BASE)' && \
+	  $(MAKE) --no-print-directory place-report)
+
+place-report:
+	KCMP_ODB=$(RESULTS)/3_place.odb KCMP_REPORT=$(REPORTS)/place_timing.txt \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report > /dev/null
+	cat $(REPORTS)/place_timing.txt
+	KCMP_ODB=$(RESULTS)/3_place.odb KCMP_IMAGE=$(WORK)/kerkrade_cmp_placed.png \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=3_place_image > /dev/null
+
+# Global-route estimate of the placed design, written to reports only
+place-congestion:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/place_congestion.tcl) RUN_LOG_NAME_STEM=3_place_congestion > /dev/null
+	grep -A12 "Final congestion report" $(LOGS)/3_place_congestion.log
+
+# Synthesis through global placement, with the constraint, macro and supply checks
+ci-place: floorplan
+	$(call run_stage,ci-place,floorplan,$(PLACE_INPUTS) scripts/ci_place_check.tcl,$(DONT_USE_BASE),\
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp DONT_USE_CELLS='$(DONT_USE_BASE)' && \
+	  KCMP_ODB=$(RESULTS)/3_3_place_gp.odb \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/ci_place_check.tcl) RUN_LOG_NAME_STEM=3_ci_place_check)
+
+# Outline now, and at the synthesized cell area with scan flops
+outline:
+	@echo "flow/outline.tcl as committed:" && tclsh flow/outline.tcl
+	@measured=$$(PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PYTHON_EXE) scripts/scan_area.py $(REPORTS)/synth_stat.txt | tee /dev/stderr | awk '/^cell_area/ {print $$2}') && \
+	  echo "at the synthesized area:" && tclsh flow/outline.tcl $$measured
+
+clean-flow:
+	rm -rf $(WORK)
