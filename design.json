@@ -87,9 +87,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "kerkrade_cmp_tb",
+    "files": [
+      "model/kerkrade_cmp_model_pkg.sv",
+      "tb/kerkrade_cmp_tb_stimulus_pkg.sv",
+      "tb/kerkrade_cmp_tb_ahb_pkg.sv",
+      "tb/kerkrade_cmp_tb_lane.sv",
+      "tb/kerkrade_cmp_tb_ahb.sv",
+      "tb/kerkrade_cmp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=skew8",
+      "+test=skew14",
+      "+test=slips",
+      "+test=trigger",
+      "+test=settle",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_lane",
+      "+test=reset_all",
+      "+test=wander"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/kerkrade_cmp_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64"
@@ -98,7 +125,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/kerkrade_cmp_func.sdc"
+      "constraints/kerkrade_cmp_func.sdc",
+      "constraints/kerkrade_cmp_shift.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,2114 @@
+// Self-checking top-level testbench of Kerkrade-CMP
+`timescale 1ns/1ps
+module kerkrade_cmp_tb;
+  import kerkrade_cmp_model_pkg::*;
+  import kerkrade_cmp_tb_stimulus_pkg::*;
+  import kerkrade_cmp_tb_ahb_pkg::*;
+
+  // register map
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] COMMAND = 16'h0004;
+  localparam logic [15:0] STATUS = 16'h0008;
+  localparam logic [15:0] START = 16'h000C;
+  localparam logic [15:0] LENGTH = 16'h0010;
+  localparam logic [15:0] LOG_COUNT = 16'h0014;
+  localparam logic [15:0] RESYNC_COUNT = 16'h0018;
+  localparam logic [15:0] TRIG_POSITION = 16'h001C;
+  localparam logic [15:0] TRIG_TIME_LOW = 16'h0020;
+  localparam logic [15:0] TRIG_TIME_HIGH = 16'h0024;
+  localparam logic [15:0] BASE = 16'h0028;
+  localparam logic [15:0] PARAMETERS = 16'h002C;
+  localparam logic [15:0] LOG = 16'h2000;
+  localparam logic [15:0] MASK = 16'h3000;
+  localparam logic [15:0] REFERENCE = 16'h8000;
+
+  // Bound on trig_pulse after the last lane word of the trigger sample reaches the
+  // lane ports, in core cycles. The specification limits only the part from the
+  // deskew output register (7). The ports to that register take at most 33: input
+  // register and entry write, 2 rx cycles (4); the write seen by the core side at
+  // most 2.8 ns later (3); at most 7 words ahead in a buffer filled to 8, read every
+  // other cycle (14); slot phase and one skipped attempt (2); read register, skew
+  // store, merge and output registers, and the hi word (6); one word of wander (4).
+  localparam int LATENCY_BOUND = 40;
+
+  // A word at the lane ports has left the compare within this many core cycles.
+  // Control writes whose effect can only be placed between two times are given a
+  // window this much wider, and the stream must be quiet inside it.
+  localparam int COMPARE_DELAY = 64;
+
+  // minimum reset lengths of the specification, in ns
+  localparam realtime CORE_RESET_MINIMUM = 16.0;
+  localparam realtime LANE_RESET_MINIMUM = 8.0;
+  localparam realtime BUS_RESET_MINIMUM = 16.0;
+
+  localparam int EVENT_RESTART = 0;
+  localparam int EVENT_REARM = 1;
+  localparam int EVENT_STOP = 2;
+  localparam int EVENT_BASE = 3;
+
+  typedef struct {
+    int     kind;
+    longint low;
+    longint high;
+    longint value;
+  } plan_event_t;
+
+  typedef struct {
+    realtime    time_ns;
+    longint     cycle;
+    int         position;
+    longint     timestamp;
+  } observed_trigger_t;
+
+  typedef struct {
+    outcome_kind_t kind;
+    int            segment;
+    longint        t0;
+    longint        sample;
+    int            offset;
+    bit            check_offset;
+  } intent_t;
+
+  // clocks and resets
+  realtime     core_period = 1.0;
+  realtime     hclk_phase = 0.3;
+  logic        core_clk = 1'b0;
+  logic        hclk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        rx_rst0_n = 1'b0;
+  logic        rx_rst1_n = 1'b0;
+  logic        rx_rst2_n = 1'b0;
+  logic        rx_rst3_n = 1'b0;
+
+  // ports
+  logic        rx_clk0;
+  logic        rx_clk1;
+  logic        rx_clk2;
+  logic        rx_clk3;
+  logic [63:0] lane0_data;
+  logic [63:0] lane1_data;
+  logic [63:0] lane2_data;
+  logic [63:0] lane3_data;
+  logic        lane0_marker;
+  logic        lane1_marker;
+  logic        lane2_marker;
+  logic        lane3_marker;
+  logic        trig_pulse;
+  logic [12:0] trig_position;
+  logic [47:0] trig_timestamp;
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [9:0]  scan_in = '0;
+  logic [9:0]  scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  kerkrade_cmp dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_clk0        (rx_clk0),
+    .rx_rst0_n      (rx_rst0_n),
+    .lane0_data     (lane0_data),
+    .lane0_marker   (lane0_marker),
+    .rx_clk1        (rx_clk1),
+    .rx_rst1_n      (rx_rst1_n),
+    .lane1_data     (lane1_data),
+    .lane1_marker   (lane1_marker),
+    .rx_clk2        (rx_clk2),
+    .rx_rst2_n      (rx_rst2_n),
+    .lane2_data     (lane2_data),
+    .lane2_marker   (lane2_marker),
+    .rx_clk3        (rx_clk3),
+    .rx_rst3_n      (rx_rst3_n),
+    .lane3_data     (lane3_data),
+    .lane3_marker   (lane3_marker),
+    .trig_pulse     (trig_pulse),
+    .trig_position  (trig_position),
+    .trig_timestamp (trig_timestamp),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hresp      (ahb_hresp),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  kerkrade_cmp_tb_lane #(.LANE(0)) u_lane0 (.rx_clk(rx_clk0), .data(lane0_data), .marker(lane0_marker));
+  kerkrade_cmp_tb_lane #(.LANE(1)) u_lane1 (.rx_clk(rx_clk1), .data(lane1_data), .marker(lane1_marker));
+  kerkrade_cmp_tb_lane #(.LANE(2)) u_lane2 (.rx_clk(rx_clk2), .data(lane2_data), .marker(lane2_marker));
+  kerkrade_cmp_tb_lane #(.LANE(3)) u_lane3 (.rx_clk(rx_clk3), .data(lane3_data), .marker(lane3_marker));
+
+  kerkrade_cmp_tb_ahb u_ahb (
+    .hclk      (hclk),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // bench state shared with the monitors
+  string             test_name = "workload";
+  int unsigned       seed = 1;
+  int                errors = 0;
+  int                segment = -1;
+  longint            marker_index [64][4];
+  observed_trigger_t observed [$];
+  longint            cycle = 0;
+  longint            sent_log [$];
+  int                sent_log_segment [$];
+  longint            last_timestamp = 0;
+  int                last_position = 0;
+  logic              pulse_q = 1'b0;
+  bit                monitor_on = 1'b1;
+
+  // clocks
+  initial begin
+    real period_value;
+    if ($value$plusargs("period_ns=%f", period_value)) core_period = period_value;
+    core_clk = 1'b0;
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(hclk_phase);
+    forever #(2 * core_period) hclk = ~hclk;
+  end
+
+  // trigger outputs: one-cycle pulse, values change only with it, zero after core reset
+  always @(negedge core_clk) begin
+    cycle <= cycle + 1;
+    sent_log.push_back(sent_samples());
+    sent_log_segment.push_back(segment);
+    if (!core_rst_n) begin
+      last_position <= 0;
+      last_timestamp <= 0;
+      pulse_q <= 1'b0;
+    end else if (monitor_on) begin
+      if (trig_pulse) begin
+        observed_trigger_t entry;
+        if (pulse_q) fail("trig_pulse high for more than one cycle");
+        entry.time_ns = $realtime;
+        entry.cycle = cycle;
+        entry.position = int'(trig_position);
+        entry.timestamp = longint'(trig_timestamp);
+        observed.push_back(entry);
+        last_position <= int'(trig_position);
+        last_timestamp <= longint'(trig_timestamp);
+      end else if (int'(trig_position) != last_position || longint'(trig_timestamp) != last_timestamp) begin
+        fail($sformatf("trigger outputs changed to %0d/%0d without a pulse", trig_position, trig_timestamp));
+        last_position <= int'(trig_position);
+        last_timestamp <= longint'(trig_timestamp);
+      end
+      pulse_q <= trig_pulse;
+    end
+  end
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s (at %0.1f ns)", message, $realtime);
+    errors++;
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) fail(message);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // lanes
+
+  function automatic longint lane_sent(int lane);
+    case (lane)
+      0: return u_lane0.sent;
+      1: return u_lane1.sent;
+      2: return u_lane2.sent;
+      default: return u_lane3.sent;
+    endcase
+  endfunction
+
+  function automatic longint lane_next_index(int lane);
+    case (lane)
+      0: return u_lane0.next_index();
+      1: return u_lane1.next_index();
+      2: return u_lane2.next_index();
+      default: return u_lane3.next_index();
+    endcase
+  endfunction
+
+  function automatic realtime lane_time(int lane, longint index);
+    case (lane)
+      0: return u_lane0.sent_time[index];
+      1: return u_lane1.sent_time[index];
+      2: return u_lane2.sent_time[index];
+      default: return u_lane3.sent_time[index];
+    endcase
+  endfunction
+
+  function automatic void lane_push(int lane, bit [64:0] word);
+    case (lane)
+      0: u_lane0.words.push_back(word);
+      1: u_lane1.words.push_back(word);
+      2: u_lane2.words.push_back(word);
+      default: u_lane3.words.push_back(word);
+    endcase
+  endfunction
+
+  function automatic void lane_flush(int lane);
+    case (lane)
+      0: u_lane0.words.delete();
+      1: u_lane1.words.delete();
+      2: u_lane2.words.delete();
+      default: u_lane3.words.delete();
+    endcase
+  endfunction
+
+  function automatic void lane_wander(int lane, realtime total, int cycles);
+    case (lane)
+      0: u_lane0.wander(total, cycles);
+      1: u_lane1.wander(total, cycles);
+      2: u_lane2.wander(total, cycles);
+      default: u_lane3.wander(total, cycles);
+    endcase
+  endfunction
+
+  function automatic void lane_step(int lane, realtime amount);
+    case (lane)
+      0: u_lane0.step(amount);
+      1: u_lane1.step(amount);
+      2: u_lane2.step(amount);
+      default: u_lane3.step(amount);
+    endcase
+  endfunction
+
+  // rising edges of each lane clock: first edge and period, set before time advances
+  function automatic void lane_timing(int lane, realtime first_edge);
+    case (lane)
+      0: begin u_lane0.first_edge = first_edge; u_lane0.period = 2 * core_period; u_lane0.running = 1; end
+      1: begin u_lane1.first_edge = first_edge; u_lane1.period = 2 * core_period; u_lane1.running = 1; end
+      2: begin u_lane2.first_edge = first_edge; u_lane2.period = 2 * core_period; u_lane2.running = 1; end
+      default: begin u_lane3.first_edge = first_edge; u_lane3.period = 2 * core_period; u_lane3.running = 1; end
+    endcase
+  endfunction
+
+  function automatic void lane_period(int lane, realtime period);
+    case (lane)
+      0: u_lane0.period = period;
+      1: u_lane1.period = period;
+      2: u_lane2.period = period;
+      default: u_lane3.period = period;
+    endcase
+  endfunction
+
+  function automatic void set_lane_reset(int lane, logic value);
+    case (lane)
+      0: rx_rst0_n = value;
+      1: rx_rst1_n = value;
+      2: rx_rst2_n = value;
+      default: rx_rst3_n = value;
+    endcase
+  endfunction
+
+  // samples of the current segment whose words have reached the ports on every lane
+  function automatic longint sent_samples();
+    longint least;
+    if (segment < 0) return 0;
+    least = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      longint words;
+      words = lane_sent(lane) - marker_index[segment][lane];
+      if (words < 0) words = 0;
+      if (least < 0 || words < least) least = words;
+    end
+    return 8 * least;
+  endfunction
+
+  // the same a number of core cycles ago, a lower bound on the samples compared by now
+  function automatic longint sent_samples_before(int cycles);
+    longint index;
+    index = longint'(sent_log.size()) - 1 - cycles;
+    if (index < 0) return 0;
+    if (sent_log_segment[index] != segment) return 0;
+    return sent_log[index];
+  endfunction
+
+  function automatic longint compared_low();
+    return sent_samples_before(COMPARE_DELAY);
+  endfunction
+
+  task automatic wait_sent(longint samples);
+    while (sent_samples() < samples) @(negedge core_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // The sequences run as methods of one object. Tasks of a module would be inlined
+  // into the calling process, which makes a coroutine too large to compile quickly.
+  class kerkrade_cmp_tb_sequencer;
+    int                   slip = 8;
+    kerkrade_cmp_model    model;
+    kerkrade_cmp_stimulus golden_builder;
+    kerkrade_cmp_stimulus stimulus;
+    bit                   segment_compared [64];
+    longint               evaluated = 0;
+    plan_event_t          events [$];
+    intent_t              intents [$];
+    int                   model_trigger_segment [$];
+    longint               model_trigger_stream [$];
+    int                   model_outcome_segment [$];
+    int                   latency_max = 0;
+    int                   latency_min = 1 << 30;
+
+    //--------------------------------------------------------------------------
+    // AHB access
+
+    task automatic access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                          output bit error, input logic [2:0] size = 3'd2, input bit immediate = 1'b0);
+      int waits;
+      u_ahb.single(write, address, wdata, rdata, error, size, 2'b10, 1'b1, immediate, waits);
+    endtask
+
+    function automatic transfer_t make_transfer(bit write, logic [15:0] address, logic [31:0] wdata,
+                                                logic [1:0] trans = 2'b10);
+      transfer_t entry;
+      entry.write = write;
+      entry.address = address;
+      entry.wdata = wdata;
+      entry.size = 3'd2;
+      entry.trans = trans;
+      entry.rdata = '0;
+      entry.error = 0;
+      entry.done = 0;
+      entry.wait_states = 0;
+      entry.select = 1;
+      return entry;
+    endfunction
+
+    task automatic write_register(logic [15:0] address, logic [31:0] value);
+      logic [31:0] rdata;
+      bit          error;
+      access(1'b1, address, value, rdata, error);
+      if (error) fail($sformatf("write of %h to %h got ERROR", value, address));
+    endtask
+
+    task automatic read_register(logic [15:0] address, output logic [31:0] value);
+      bit error;
+      access(1'b0, address, '0, value, error);
+      if (error) fail($sformatf("read of %h got ERROR", address));
+    endtask
+
+    task automatic expect_register(logic [15:0] address, logic [31:0] wanted, logic [31:0] care = '1);
+      logic [31:0] value;
+      read_register(address, value);
+      if ((value & care) != (wanted & care))
+        fail($sformatf("register %h reads %h, expected %h (bits %h)", address, value, wanted, care));
+    endtask
+
+    task automatic expect_error(bit write, logic [15:0] address, logic [31:0] wdata = '0,
+                                logic [2:0] size = 3'd2);
+      logic [31:0] rdata;
+      bit          error;
+      access(write, address, wdata, rdata, error, size);
+      if (!error) fail($sformatf("%s of %h (size %0d) got OKAY, expected ERROR", write ? "write" : "read",
+                                 address, size));
+    endtask
+
+    // a control write whose effect lands somewhere between the two bounds
+    task automatic control_write(logic [15:0] address, logic [31:0] value, int kind, longint after = -1);
+      plan_event_t entry;
+      entry.kind = kind;
+      entry.low = compared_low();
+      write_register(address, value);
+      entry.high = sent_samples();
+      if (entry.low <= after) entry.low = after + 1;
+      entry.value = 0;
+      events.push_back(entry);
+    endtask
+
+    // rearm once the trigger for stream index trigger_index has been seen
+    task automatic rearm_after(longint trigger_index);
+      control_write(COMMAND, 32'h1, EVENT_REARM, trigger_index);
+    endtask
+
+    task automatic check_base();
+      plan_event_t entry;
+      logic [31:0] value;
+      entry.kind = EVENT_BASE;
+      entry.low = compared_low();
+      read_register(BASE, value);
+      entry.high = sent_samples();
+      entry.value = value;
+      events.push_back(entry);
+    endtask
+
+    task automatic wait_triggers(int count, int timeout_cycles = 4000);
+      int waited;
+      waited = 0;
+      while (observed.size() < count && waited < timeout_cycles) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (observed.size() < count) fail($sformatf("trigger %0d did not come", count));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // configuration
+
+    task automatic reset_everything(realtime hold = 40.0);
+      core_rst_n = 1'b0;
+      hresetn = 1'b0;
+      for (int lane = 0; lane < 4; lane++) set_lane_reset(lane, 1'b0);
+      u_ahb.bus_reset = 1;
+      #(hold);
+      core_rst_n = 1'b1;
+      hresetn = 1'b1;
+      for (int lane = 0; lane < 4; lane++) set_lane_reset(lane, 1'b1);
+      u_ahb.bus_reset = 0;
+      u_ahb.stall_allowed_until = $realtime + 16.5 * core_period;
+      wait_cycles(40);
+    endtask
+
+    task automatic read_slip();
+      logic [31:0] value;
+      read_register(PARAMETERS, value);
+      slip = int'(value[7:0]);
+      check(slip >= 4 && slip <= 12 && value[31:8] == '0, $sformatf("PARAMETERS reads %h, not a SLIP of 4..12", value));
+      if (slip < 4 || slip > 12) slip = 8;
+      $display("SLIP %0d", slip);
+    endtask
+
+    task automatic program_length_start(int length, int start_position);
+      write_register(LENGTH, length);
+      write_register(START, start_position);
+      model.length = length;
+      model.start = start_position;
+    endtask
+
+    task automatic load_reference(int first_word, int words);
+      transfer_t list [$];
+      for (int a = first_word; a < first_word + words; a++) begin
+        for (int j = 0; j < 4; j++)
+          list.push_back(make_transfer(1'b1, REFERENCE + 16'(16 * a + 4 * j), model.reference[4 * a + j],
+                                       (j == 0) ? 2'b10 : 2'b11));
+      end
+      u_ahb.execute(list);
+      foreach (list[i]) if (list[i].error) fail($sformatf("reference write to %h got ERROR", list[i].address));
+    endtask
+
+    task automatic load_masks(int groups);
+      transfer_t list [$];
+      for (int g = 0; g < groups; g++) begin
+        bit [63:0] tolerance;
+        for (int c = 0; c < 32; c++) begin
+          tolerance[2 * c +: 2] = model.tolerance_two[g][c] ? 2'd2 : (model.tolerance_one[g][c] ? 2'd1 : 2'd0);
+        end
+        // code 3 where the builder chose 2 on odd channels, so both codes are loaded
+        for (int c = 1; c < 32; c += 2) if (tolerance[2 * c +: 2] == 2'd2) tolerance[2 * c +: 2] = 2'd3;
+        list.push_back(make_transfer(1'b1, MASK + 16'(16 * g), model.mask[g]));
+        list.push_back(make_transfer(1'b1, MASK + 16'(16 * g + 4), tolerance[31:0], 2'b11));
+        list.push_back(make_transfer(1'b1, MASK + 16'(16 * g + 8), tolerance[63:32], 2'b11));
+        list.push_back(make_transfer(1'b1, MASK + 16'(16 * g + 12), 32'h0, 2'b11));
+      end
+      u_ahb.execute(list);
+      foreach (list[i]) if (list[i].error) fail($sformatf("mask write to %h got ERROR", list[i].address));
+    endtask
+
+    // reset, read SLIP, program, load the golden memories; leaves the compare disabled
+    task automatic bring_up(int length, int start_position, int density, bit build = 1'b1);
+      reset_everything();
+      read_slip();
+      if (build) begin
+        model = new(slip);
+        golden_builder = new(model, seed);
+        golden_builder.make_reference(length);
+        golden_builder.make_masks(length / 32, density);
+      end
+      program_length_start(length, start_position);
+    endtask
+
+    task automatic load_golden(int length);
+      load_reference(0, length / 4);
+      load_masks(length / 32);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // segments and the model
+
+    function automatic kerkrade_cmp_stimulus new_stream();
+      kerkrade_cmp_stimulus stream;
+      stream = new(model, seed + 32'h1000 * (segment + 2));
+      stream.begin_segment();
+      return stream;
+    endfunction
+
+    // Queue a segment on the lanes: filler, the marker word after pre plus the lane's
+    // skew, then the stream. The compare restarts on it when compared is set.
+    function automatic void launch(kerkrade_cmp_stimulus stream, int skews [4], int pre, bit compared);
+      segment++;
+      stimulus = stream;
+      evaluated = 0;
+      events.delete();
+      segment_compared[segment] = compared;
+      for (int lane = 0; lane < 4; lane++) begin
+        marker_index[segment][lane] = lane_next_index(lane) + pre + skews[lane];
+        for (int k = 0; k < pre + skews[lane]; k++) lane_push(lane, {1'b0, golden_builder.next(), golden_builder.next()});
+        for (int k = 0; k < stream.lane_words(); k++) lane_push(lane, stream.lane_word(lane, k));
+      end
+      if (compared) begin
+        plan_event_t entry;
+        entry.kind = EVENT_RESTART;
+        entry.low = 0;
+        entry.high = 0;
+        entry.value = 0;
+        events.push_back(entry);
+      end
+    endfunction
+
+    // an outcome that the stimulus is built to produce, in the segment launched next
+    // unless launched is set
+    function automatic void intend(outcome_kind_t kind, longint t0, longint sample, int offset,
+                                   bit launched = 1'b0, bit check_offset = 1'b1);
+      intent_t entry;
+      entry.kind = kind;
+      entry.segment = launched ? segment : segment + 1;
+      entry.t0 = t0;
+      entry.sample = sample;
+      entry.offset = offset;
+      entry.check_offset = check_offset;
+      intents.push_back(entry);
+    endfunction
+
+    // give the model the stream up to (not including) stream index stop_index
+    function automatic void evaluate_to(longint stop_index);
+      if (segment < 0 || !segment_compared[segment]) return;
+      if (stop_index > stimulus.samples.size()) begin
+        fail($sformatf("segment %0d compared beyond its %0d planned samples", segment, stimulus.samples.size()));
+        stop_index = stimulus.samples.size();
+      end
+      while (evaluated < stop_index) begin
+        longint s;
+        bit [31:0] data;
+        int triggers_before;
+        int outcomes_before;
+        s = evaluated;
+        data = stimulus.samples[s];
+        foreach (events[i]) begin
+          if (events[i].kind == EVENT_RESTART && events[i].low == s) model.start_compare();
+          if (events[i].kind == EVENT_REARM && events[i].low == s) model.rearm();
+          if (events[i].kind == EVENT_STOP && events[i].high + 1 == s) model.stop();
+          if (events[i].kind == EVENT_BASE && events[i].low == s && model.running) begin
+            if (model.t < model.settling_end)
+              fail($sformatf("BASE read at sample %0d falls in a settling interval (stimulus)", s));
+            else if (events[i].value != model.base)
+              fail($sformatf("BASE reads %0d around sample %0d, model %0d", events[i].value, s, model.base));
+          end
+          if (events[i].kind != EVENT_RESTART && s >= events[i].low && s <= events[i].high && model.running
+              && !model.quiet(data))
+            fail($sformatf("segment %0d sample %0d: a control event window %0d..%0d is not quiet (stimulus)",
+                           segment, s, events[i].low, events[i].high));
+        end
+        triggers_before = model.triggers.size();
+        outcomes_before = model.outcomes.size();
+        model.step(data);
+        for (int i = triggers_before; i < model.triggers.size(); i++) begin
+          model_trigger_segment.push_back(segment);
+          model_trigger_stream.push_back(s);
+        end
+        for (int i = outcomes_before; i < model.outcomes.size(); i++) model_outcome_segment.push_back(segment);
+        evaluated++;
+      end
+    endfunction
+
+    // close the segment: the compare stops somewhere in low..high, which must be quiet
+    function automatic void close_segment(longint low, longint high);
+      plan_event_t entry;
+      entry.kind = EVENT_STOP;
+      entry.low = low;
+      entry.high = high;
+      entry.value = 0;
+      events.push_back(entry);
+      evaluate_to(high + 1);
+      model.stop();
+    endfunction
+
+    // end of a run: the compare is disabled while the stream still lasts
+    task automatic close_segment_now();
+      longint low;
+      longint high;
+      low = compared_low();
+      write_register(CTRL, 32'h0);
+      high = sent_samples();
+      for (int lane = 0; lane < 4; lane++)
+        if (lane_next_index(lane) == lane_sent(lane))
+          fail($sformatf("lane %0d ran out of stream before the compare was stopped", lane));
+      close_segment(low, high);
+    endtask
+
+    function automatic void check_intents();
+      foreach (intents[i]) begin
+        bit found;
+        found = 0;
+        foreach (model.outcomes[j]) begin
+          if (model_outcome_segment[j] == intents[i].segment && model.outcomes[j].kind == intents[i].kind
+              && model.outcomes[j].t0 == intents[i].t0 && model.outcomes[j].sample == intents[i].sample
+              && (!intents[i].check_offset || model.outcomes[j].offset == intents[i].offset))
+            found = 1;
+        end
+        if (!found)
+          fail($sformatf("stimulus did not produce its intended case: kind %0d segment %0d t0 %0d sample %0d offset %0d",
+                         intents[i].kind, intents[i].segment, intents[i].t0, intents[i].sample, intents[i].offset));
+      end
+    endfunction
+
+    // every trigger seen at the ports against the model, with its latency from the ports
+    function automatic void check_triggers();
+      if (observed.size() != model.triggers.size())
+        fail($sformatf("%0d triggers seen, model gives %0d", observed.size(), model.triggers.size()));
+      for (int i = 0; i < observed.size() && i < model.triggers.size(); i++) begin
+        longint  word;
+        realtime arrival;
+        int      latency;
+        int      seg;
+        if (observed[i].timestamp != model.triggers[i].sample || observed[i].position != model.triggers[i].position)
+          fail($sformatf("trigger %0d: timestamp %0d position %0d, model %0d and %0d", i, observed[i].timestamp,
+                         observed[i].position, model.triggers[i].sample, model.triggers[i].position));
+        seg = model_trigger_segment[i];
+        word = model_trigger_stream[i] / 8;
+        arrival = 0.0;
+        for (int lane = 0; lane < 4; lane++) begin
+          realtime at;
+          at = lane_time(lane, marker_index[seg][lane] + word);
+          if (at > arrival) arrival = at;
+        end
+        latency = int'((observed[i].time_ns - arrival) / core_period + 0.5);
+        if (latency > latency_max) latency_max = latency;
+        if (latency < latency_min) latency_min = latency;
+        if (latency > LATENCY_BOUND)
+          fail($sformatf("trigger %0d came %0d core cycles after its last lane word, bound %0d", i, latency,
+                         LATENCY_BOUND));
+      end
+      foreach (model.faults[i]) fail(model.faults[i]);
+    endfunction
+
+    // registers that follow the model, and the newest log entries
+    task automatic check_registers(int entries = 16);
+      logic [31:0] value;
+      logic [31:0] high;
+      longint      first;
+      expect_register(LOG_COUNT, 32'(model.log_count));
+      expect_register(RESYNC_COUNT, 32'(model.resync_count));
+      expect_register(TRIG_POSITION, 32'(model.trigger_position));
+      expect_register(TRIG_TIME_LOW, model.trigger_timestamp[31:0]);
+      expect_register(TRIG_TIME_HIGH, {16'h0, model.trigger_timestamp[47:32]});
+      first = model.log.size() - entries;
+      if (first < 0) first = 0;
+      if (first < model.log.size() - 256) first = model.log.size() - 256;
+      for (longint j = first; j < model.log.size(); j++) begin
+        bit [63:0] wanted;
+        wanted = kerkrade_cmp_model::pack_entry(model.log[j]);
+        read_register(LOG + 16'(8 * (j % 256)), value);
+        read_register(LOG + 16'(8 * (j % 256) + 4), high);
+        if ({high, value} != wanted) fail($sformatf("log entry %0d reads %h, model %h", j, {high, value}, wanted));
+      end
+    endtask
+
+    // STATUS against expectations; care selects the bits that are checked
+    task automatic expect_status(logic [31:0] wanted, logic [31:0] care);
+      expect_register(STATUS, wanted, care);
+    endtask
+
+    task automatic finish_checks(int entries = 16);
+      check_triggers();
+      check_intents();
+      check_registers(entries);
+      if (u_ahb.violations != 0) fail($sformatf("%0d AHB protocol violations", u_ahb.violations));
+      $display("trigger latency from the lane ports: %0d to %0d core cycles over %0d triggers (bound %0d)",
+               latency_min, latency_max, observed.size(), LATENCY_BOUND);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // runs
+
+    // log reads around an overwrite: the +4 read after the entry has been rewritten
+    // must still return the high word of the entry whose low word was read
+    longint torn_index [$];
+    bit [63:0] torn_first [$];
+    bit [63:0] torn_second [$];
+
+    task automatic torn_entry_reads(int attempts);
+      for (int a = 0; a < attempts; a++) begin
+        logic [31:0] count;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] low_again;
+        logic [31:0] high_again;
+        longint      target;
+        int          waited;
+        read_register(LOG_COUNT, count);
+        target = longint'(count) + 3;
+        read_register(LOG + 16'(8 * (target % 256)), low);
+        waited = 0;
+        do begin
+          read_register(LOG_COUNT, count);
+          waited++;
+        end while (longint'(count) <= target && waited < 100);
+        if (longint'(count) <= target) fail("log entry was not rewritten while waiting");
+        read_register(LOG + 16'(8 * (target % 256) + 4), high);
+        read_register(LOG + 16'(8 * (target % 256)), low_again);
+        read_register(LOG + 16'(8 * (target % 256) + 4), high_again);
+        torn_index.push_back(target);
+        torn_first.push_back({high, low});
+        torn_second.push_back({high_again, low_again});
+      end
+    endtask
+
+    function automatic void check_torn_reads();
+      int covered;
+      covered = 0;
+      foreach (torn_index[i]) begin
+        longint    target;
+        bit [63:0] old_entry;
+        bit [63:0] new_entry;
+        target = torn_index[i];
+        if (target >= model.log.size() || target < 256) begin
+          fail($sformatf("torn-read target %0d outside the model's log", target));
+          continue;
+        end
+        old_entry = kerkrade_cmp_model::pack_entry(model.log[target - 256]);
+        new_entry = kerkrade_cmp_model::pack_entry(model.log[target]);
+        if (torn_first[i] == old_entry) covered++;
+        else if (torn_first[i] != new_entry)
+          fail($sformatf("log entry %0d read as %h across its overwrite: old %h, new %h", target % 256,
+                         torn_first[i], old_entry, new_entry));
+        if (torn_second[i] != new_entry)
+          fail($sformatf("log entry %0d reads %h after its overwrite, model %h", target % 256, torn_second[i],
+                         new_entry));
+      end
+      if (covered == 0) fail("no log entry was overwritten between its two reads");
+      else $display("log entries overwritten between their two reads: %0d of %0d", covered, torn_index.size());
+    endfunction
+
+    task automatic wait_log_count(int count);
+      logic [31:0] value;
+      int          polls;
+      polls = 0;
+      do begin
+        wait_cycles(200);
+        read_register(LOG_COUNT, value);
+        polls++;
+      end while (value < count && polls < 100);
+      if (value < count) fail($sformatf("LOG_COUNT stays at %0d, below %0d", value, count));
+    endtask
+
+    // log reads while resyncs write the log: the newest entry, and once the ring has
+    // wrapped the next one to be written (old or new entry)
+    longint collision_index [$];
+    logic [31:0] collision_value [$];
+
+    task automatic collision_reads(int rounds);
+      for (int k = 0; k < rounds; k++) begin
+        logic [31:0] count;
+        logic [31:0] value;
+        read_register(LOG_COUNT, count);
+        if (count == 0) continue;
+        read_register(LOG + 16'(8 * ((count - 1) % 256)), value);
+        collision_index.push_back(longint'(count) - 1);
+        collision_value.push_back(value);
+        read_register(LOG + 16'(8 * (count % 256)), value);
+        collision_index.push_back(-longint'(count));
+        collision_value.push_back(value);
+      end
+    endtask
+
+    function automatic void check_collision_reads();
+      foreach (collision_index[i]) begin
+        longint    index;
+        bit [63:0] newest;
+        bit [63:0] older;
+        index = collision_index[i];
+        if (index >= 0) begin
+          newest = kerkrade_cmp_model::pack_entry(model.log[index]);
+          if (collision_value[i] != newest[31:0])
+            fail($sformatf("log entry %0d reads %h during log writes, model %h", index % 256, collision_value[i],
+                           newest[31:0]));
+        end else if (-index >= 256 && -index < model.log.size()) begin
+          newest = kerkrade_cmp_model::pack_entry(model.log[-index]);
+          older = kerkrade_cmp_model::pack_entry(model.log[-index - 256]);
+          if (collision_value[i] != newest[31:0] && collision_value[i] != older[31:0])
+            fail($sformatf("log entry %0d reads %h while being rewritten, model %h or %h", (-index) % 256,
+                           collision_value[i], older[31:0], newest[31:0]));
+        end
+      end
+    endfunction
+
+    // Sustained workload at the nominal clocks: a trigger, 300 resyncs that wrap
+    // the log ring, torn-entry reads, and a final trigger. Throughput is measured from
+    // the first trigger to the last.
+    task automatic test_workload();
+      int                   length;
+      int                   amounts [$];
+      longint               t;
+      longint               last_trigger;
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      real                  rate;
+      length = 512;
+      bring_up(length, int'(seed % 512), 60);
+      load_golden(length);
+      write_register(CTRL, 32'h1);
+
+      stream = new_stream();
+      stream.follow_to(641);
+      stream.corrupt(640, 0);
+      intend(OUTCOME_SEARCH_TRIGGER, 640, 640, 0);
+      t = 2240;
+      for (int k = 0; k < 300; k++) begin
+        int amount;
+        // differ from the entry that this one overwrites 256 entries later
+        do begin
+          amount = stream.range(1, slip);
+          if (stream.range(0, 1) == 1) amount = -amount;
+        end while (k >= 256 && amount == amounts[k - 256]);
+        amounts.push_back(amount);
+        stream.follow_to(t);
+        stream.slip(amount);
+        intend(OUTCOME_RESYNC, t, t + 31, amount);
+        // irregular spacing, so that log writes drift against the bus reads
+        t += stream.range(112, 144);
+      end
+      last_trigger = 8 * ((t + 640) / 8);
+      stream.follow_to(last_trigger + 1);
+      stream.corrupt(last_trigger, 0);
+      intend(OUTCOME_SEARCH_TRIGGER, last_trigger, last_trigger, 0);
+      stream.follow_to(last_trigger + 2400);
+      for (int lane = 0; lane < 4; lane++) skews[lane] = stream.range(0, 3);
+      launch(stream, skews, 12, 1'b1);
+
+      wait_triggers(1);
+      rearm_after(640);
+      wait_sent(2240);
+      collision_reads(40);
+      wait_log_count(262);
+      collision_reads(4);
+      torn_entry_reads(3);
+      wait_triggers(2, 20000);
+      wait_cycles(100);
+      close_segment_now();
+      finish_checks(8);
+      check_torn_reads();
+      check_collision_reads();
+      if (observed.size() >= 2) begin
+        rate = real'(observed[1].timestamp - observed[0].timestamp) / real'(observed[1].cycle - observed[0].cycle);
+        $display("FIGURE samples_per_cycle %0.3f", rate);
+        $display("steady window: samples %0d to %0d over %0d core cycles", observed[0].timestamp,
+                 observed[1].timestamp, observed[1].cycle - observed[0].cycle);
+      end else begin
+        fail("no steady window for samples_per_cycle");
+      end
+    endtask
+
+    // Exit criterion: 8 words of skew, opposite one-word wander on the first and last
+    // lane, lane 0 just before and lane 3 just after a core edge, no overflow and every
+    // sample from the markers on compared.
+    task automatic test_skew8();
+      kerkrade_cmp_stimulus stream;
+      longint               t;
+      int                   skews [4];
+      bring_up(256, int'(seed % 256), 40);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      stream = new_stream();
+      t = 400;
+      for (int k = 0; k < 10; k++) begin
+        int amount;
+        amount = stream.range(1, slip) * ((k % 2 == 0) ? 1 : -1);
+        stream.follow_to(t);
+        stream.slip(amount);
+        intend(OUTCOME_RESYNC, t, t + 31, amount);
+        t += 300;
+      end
+      stream.follow_to(3601);
+      stream.corrupt(3600, 0);
+      intend(OUTCOME_SEARCH_TRIGGER, 3600, 3600, 0);
+      stream.follow_to(4800);
+      skews = '{0, 3, 5, 8};
+      launch(stream, skews, 12, 1'b1);
+      lane_wander(0, -2.0 * core_period, 64);
+      lane_wander(3, 2.0 * core_period, 64);
+      wait_sent(1600);
+      lane_wander(0, 2.0 * core_period, 64);
+      lane_wander(3, -2.0 * core_period, 64);
+      wait_sent(2600);
+      lane_wander(0, -2.0 * core_period, 64);
+      lane_wander(3, 2.0 * core_period, 64);
+      wait_triggers(1);
+      wait_sent(4200);
+      expect_status(32'h0000_0001, 32'h0000_0F61);
+      close_segment_now();
+      finish_checks();
+    endtask
+
+    // 14 words of skew: alignment error (the decisions moved the threshold from the
+    // plan's 9 words to 14), then recovery on the next markers, a marker error and
+    // the clearing of sticky status.
+    task automatic test_skew14();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      bring_up(256, int'(seed % 256), 40);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+
+      stream = new_stream();
+      stream.follow_to(8 * 60);
+      skews = '{0, 4, 9, 14};
+      launch(stream, skews, 12, 1'b0);
+      wait_cycles(2 * (12 + 14 + 40));
+      expect_status(32'h0000_0020, 32'h0000_0021);
+      check(observed.size() == 0, "trigger without alignment");
+
+      stream = new_stream();
+      stream.extra_marker_lane = 1;
+      stream.extra_marker_word = 100;
+      for (int k = 0; k < 4; k++) begin
+        stream.follow_to(400 + 300 * k);
+        stream.slip((k % 2 == 0) ? slip : -1);
+        intend(OUTCOME_RESYNC, 400 + 300 * k, 431 + 300 * k, (k % 2 == 0) ? slip : -1);
+      end
+      stream.follow_to(2001);
+      stream.corrupt(2000, 11);
+      intend(OUTCOME_SEARCH_TRIGGER, 2000, 2000, 0);
+      stream.follow_to(3200);
+      skews = '{2, 0, 7, 3};
+      launch(stream, skews, 16, 1'b1);
+      wait_triggers(1);
+      wait_sent(2400);
+      expect_status(32'h0000_0073, 32'h0000_0F7F);
+      write_register(COMMAND, 32'h2);
+      expect_status(32'h0000_0003, 32'h0000_0F73);
+      close_segment_now();
+      finish_checks();
+    endtask
+
+    // golden positions that a search window touches, with its slip margin
+    function automatic bit window_clear(longint t0, int shift, int first_busy [$], int last_busy [$]);
+      for (longint t = t0 - slip - 2; t <= t0 + 31 + slip + 2; t++) begin
+        int position;
+        position = model.wrap(t + model.start + shift);
+        foreach (first_busy[i]) if (position >= first_busy[i] && position <= last_busy[i]) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Moves of +-1 and +-SLIP at each base mod 4, moves across the wrap, a tie that the
+    // negative offset wins and a smallest-magnitude pick, with BASE read after each.
+    task automatic test_slips();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      int                   moves [$];
+      int                   kinds [$];
+      int                   targets [$];
+      int                   phase_of [$];
+      int                   base;
+      longint               t;
+      longint               read_at [$];
+      int                   first_busy [$];
+      int                   last_busy [$];
+      bring_up(256, 2, 30);
+      golden_builder.make_periodic(96, 143, 4);
+      golden_builder.make_periodic(160, 207, 5);
+      first_busy = '{96, 160};
+      last_busy = '{143, 207};
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+
+      // plan: two moves across the wrap, then the sixteen (phase, amount) pairs
+      moves = '{-slip, slip};
+      kinds = '{0, 0};
+      base = model.wrap(2 - slip + slip);
+      for (int phase = 0; phase < 4; phase++) begin
+        targets.push_back(1);
+        phase_of.push_back(phase);
+        targets.push_back(-1);
+        phase_of.push_back(phase);
+        targets.push_back(slip);
+        phase_of.push_back(phase);
+        targets.push_back(-slip);
+        phase_of.push_back(phase);
+      end
+      while (targets.size() > 0) begin
+        int pick;
+        pick = -1;
+        foreach (targets[i]) if (pick < 0 && phase_of[i] == base % 4) pick = i;
+        if (pick < 0) begin
+          int adjust;
+          adjust = (phase_of[0] - base % 4 + 4) % 4;
+          if (adjust == 3) adjust = -1;
+          moves.push_back(adjust);
+          kinds.push_back(0);
+          base = model.wrap(base + adjust);
+        end else begin
+          moves.push_back(targets[pick]);
+          kinds.push_back(0);
+          base = model.wrap(base + targets[pick]);
+          targets.delete(pick);
+          phase_of.delete(pick);
+        end
+      end
+      moves.push_back(2);
+      kinds.push_back(1);
+      moves.push_back(2);
+      kinds.push_back(2);
+
+      stream = new_stream();
+      t = 300;
+      foreach (moves[m]) begin
+        // first sample of the window where the planned positions fit
+        forever begin
+          int position;
+          position = model.wrap(t + model.start + stream.shift);
+          if (kinds[m] == 0 && window_clear(t, stream.shift, first_busy, last_busy)) break;
+          if (kinds[m] == 1 && position >= 98 && position <= 110) break;
+          if (kinds[m] == 2 && position >= 163 && position <= 174) break;
+          t++;
+        end
+        stream.follow_to(t);
+        stream.slip(moves[m]);
+        if (kinds[m] == 1) begin
+          intend(OUTCOME_RESYNC, t, t + 31, -2);
+          stream.follow_to(t + 32);
+          stream.slip(-4);
+        end else begin
+          intend(OUTCOME_RESYNC, t, t + 31, moves[m]);
+        end
+        read_at.push_back(4 * ((t + 31) / 4 + 6) + 4 * COMPARE_DELAY + 16);
+        t += 32 + 28 + 4 * COMPARE_DELAY + 16 + 400;
+      end
+      stream.follow_to(t + 1);
+      stream.corrupt(t, 0);
+      intend(OUTCOME_SEARCH_TRIGGER, t, t, 0);
+      stream.follow_to(t + 1200);
+      foreach (skews[lane]) skews[lane] = stream.range(0, 2);
+      launch(stream, skews, 12, 1'b1);
+      foreach (read_at[m]) begin
+        wait_sent(read_at[m]);
+        check_base();
+      end
+      wait_triggers(1, 20000);
+      wait_sent(t + 800);
+      close_segment_now();
+      finish_checks(32);
+    endtask
+
+    // a sample of channel c in a group where c has tolerance code k, whose neighbours
+    // within k agree and whose next one differs
+    function automatic longint tolerance_victim(kerkrade_cmp_stimulus stream, longint from, int code,
+                                                output int channel, output bit value);
+      for (longint t = from; t < from + 4096; t++) begin
+        int position;
+        int group;
+        position = model.wrap(t + model.start + stream.shift);
+        group = position / 32;
+        for (int c = 12; c < 32; c++) begin
+          int  k;
+          bit  agree;
+          bit  code_match;
+          if (model.mask[group][c]) continue;
+          k = model.tolerance_two[group][c] ? 2 : (model.tolerance_one[group][c] ? 1 : 0);
+          code_match = (code == 1 && k == 1) || (code == 2 && k == 2 && c % 2 == 0) ||
+                       (code == 3 && k == 2 && c % 2 == 1);
+          if (!code_match) continue;
+          agree = 1;
+          for (int j = -k; j <= k; j++)
+            if (model.reference[model.wrap(position + j)][c] != model.reference[position][c]) agree = 0;
+          if (!agree) continue;
+          if (model.reference[model.wrap(position + k + 1)][c] == model.reference[position][c]) continue;
+          channel = c;
+          value = model.reference[model.wrap(position + k + 1)][c];
+          return t;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Mismatches at the first and last sample of the lo and hi words, triggers inside
+    // a search and inside the settling interval, tolerance exceeded by one sample,
+    // STATUS around a trigger, and a restart after CTRL.enable is cleared and set.
+    task automatic test_trigger();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      longint               trigger_at [$];
+      longint               t;
+      longint               restart;
+      longint               restart_trigger;
+      bring_up(256, int'(seed % 256), 50);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      stream = new_stream();
+      stream.marker_period = 128;
+
+      // first and last sample of each word
+      t = 512;
+      for (int i = 0; i < 4; i++) begin
+        int phase;
+        int channel;
+        phase = (i == 0) ? 0 : (i == 1) ? 3 : (i == 2) ? 4 : 7;
+        channel = (i == 0) ? 0 : (i == 1) ? 11 : (i == 2) ? 7 : 3;
+        stream.follow_to(t + phase + 1);
+        stream.corrupt(t + phase, channel);
+        intend(OUTCOME_SEARCH_TRIGGER, t + phase, t + phase, 0);
+        trigger_at.push_back(t + phase);
+        t += 1024;
+      end
+
+      // inside the window, and on its last sample
+      stream.follow_to(t);
+      stream.slip(3);
+      stream.follow_to(t + 11);
+      stream.corrupt(t + 10, 0);
+      intend(OUTCOME_SEARCH_TRIGGER, t, t + 10, 0);
+      trigger_at.push_back(t + 10);
+      stream.slip(-3);
+      t += 1024;
+      stream.follow_to(t);
+      stream.slip(-slip);
+      stream.follow_to(t + 32);
+      stream.corrupt(t + 31, 1);
+      intend(OUTCOME_SEARCH_TRIGGER, t, t + 31, 0);
+      trigger_at.push_back(t + 31);
+      stream.slip(slip);
+      t += 1024;
+
+      // settling: first sample after the window in the next word and in the same word,
+      // last settling sample, and the first sample after settling
+      for (int i = 0; i < 4; i++) begin
+        int     amount;
+        longint victim;
+        longint settling_end;
+        amount = (i == 0) ? 2 : (i == 1) ? -2 : (i == 2) ? -1 : 1;
+        t += (i == 0) ? (3 - (t + 31) % 4 + 4) % 4 : (i == 1) ? (1 - (t + 31) % 4 + 4) % 4 : 0;
+        stream.follow_to(t);
+        stream.slip(amount);
+        settling_end = 4 * ((t + 31) / 4 + 6);
+        victim = (i < 2) ? t + 32 : (i == 2) ? settling_end - 1 : settling_end;
+        stream.follow_to(victim + 1);
+        stream.corrupt(victim, 2);
+        if (i < 3) intend(OUTCOME_SETTLING_TRIGGER, victim, victim, 0);
+        else intend(OUTCOME_SEARCH_TRIGGER, victim, victim, 0);
+        trigger_at.push_back(victim);
+        t += 1024;
+      end
+
+      // settling triggers whose position crosses the wrap: the victim's old position
+      // is 1 with a winner of -SLIP, and L-1 with a winner of +SLIP
+      for (int i = 0; i < 2; i++) begin
+        int     amount;
+        int     wanted;
+        longint victim;
+        amount = (i == 0) ? -slip : slip;
+        wanted = (i == 0) ? 1 : model.length - 1;
+        t += model.wrap(wanted - (t + 32 + model.start + stream.shift));
+        stream.follow_to(t);
+        stream.slip(amount);
+        victim = t + 32;
+        stream.follow_to(victim + 1);
+        stream.corrupt(victim, 2);
+        intend(OUTCOME_SETTLING_TRIGGER, victim, victim, 0);
+        trigger_at.push_back(victim);
+        t += 1024;
+      end
+
+      // tolerance codes 1, 2 and 3 exceeded by one sample
+      for (int code = 1; code <= 3; code++) begin
+        int     channel;
+        bit     value;
+        longint victim;
+        victim = tolerance_victim(stream, t, code, channel, value);
+        if (victim < 0) begin
+          fail($sformatf("no golden sample for a tolerance code %0d test (stimulus)", code));
+          continue;
+        end
+        stream.follow_to(victim + 1);
+        stream.samples[victim][channel] = value;
+        intend(OUTCOME_SEARCH_TRIGGER, victim, victim, 0);
+        trigger_at.push_back(victim);
+        t = victim + 1024;
+      end
+
+      // restart on the marker after CTRL.enable is cleared and set again
+      restart = ((t + 2048) / 1024 + 1) * 1024;
+      stream.follow_to(restart);
+      stream.slip(-restart - stream.shift);
+      restart_trigger = restart + 600;
+      stream.follow_to(restart_trigger + 1);
+      stream.corrupt(restart_trigger, 0);
+      stream.follow_to(restart_trigger + 1600);
+      skews = '{1, 0, 2, 1};
+      launch(stream, skews, 12, 1'b1);
+
+      foreach (trigger_at[i]) begin
+        wait_triggers(i + 1);
+        if (i == 0) expect_status(32'h0000_0013, 32'h0000_001F);
+        rearm_after(trigger_at[i]);
+        if (i == 0) expect_status(32'h0000_0017, 32'h0000_001F);
+        if (i == 6 || i == 8) begin
+          wait_sent(trigger_at[i] + 4 * COMPARE_DELAY + 64);
+          check_base();
+        end
+      end
+      wait_sent(restart - 1024 + 4 * COMPARE_DELAY + 64);
+      control_write(CTRL, 32'h0, EVENT_STOP);
+      expect_status(32'h0000_0001, 32'h0000_0003);
+      begin
+        plan_event_t entry;
+        entry.kind = EVENT_RESTART;
+        entry.low = compared_low();
+        write_register(CTRL, 32'h1);
+        entry.high = sent_samples();
+        if (entry.high + 64 >= restart || entry.low <= restart - 1024)
+          fail($sformatf("enable landed in %0d..%0d, not between the markers before %0d (stimulus)",
+                         entry.low, entry.high, restart));
+        entry.low = restart;
+        entry.high = restart;
+        events.push_back(entry);
+      end
+      wait_sent(restart + 4 * COMPARE_DELAY + 64);
+      check_base();
+      wait_triggers(trigger_at.size() + 1);
+      intend(OUTCOME_SEARCH_TRIGGER, restart_trigger - restart, restart_trigger - restart, 0, 1'b1);
+      wait_sent(restart_trigger + 1200);
+      close_segment_now();
+      finish_checks(24);
+    endtask
+
+    // Skipped read slots after a search window. With the buffers drained to their
+    // lowest fill, one lane clock is delayed by half a lane word, so the next read
+    // attempt finds that lane empty, then the other three follow. Over 24 searches
+    // the delay sweeps from 1 to 12 ns after the arrival of the lane word that ends
+    // the window, once with the window ending in a lo word and once in a hi word,
+    // which puts a bubble in each of the five cycles after the window ends. A
+    // search ends with a mismatch on the last settling sample (trigger, no log
+    // entry) or on the first sample after settling (a search that triggers).
+    task automatic test_settle();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      longint               starts [$];
+      longint               victims [$];
+      bring_up(256, int'(seed % 256), 0);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      stream = new_stream();
+      for (int e = 0; e < 24; e++) begin
+        longint t0;
+        longint victim;
+        int     amount;
+        // window ending in a hi word for even e, in a lo word for odd e
+        t0 = 1024 * (e + 1) + ((e % 2 == 0) ? 0 : 2);
+        amount = (e % 4 < 2) ? ((e % 8 < 4) ? 1 : -1) : ((e % 8 < 4) ? slip : -slip);
+        stream.follow_to(t0);
+        stream.slip(amount);
+        victim = 4 * ((t0 + 31) / 4 + 6) - (((e / 2) % 2 == 0) ? 1 : 0);
+        stream.follow_to(victim + 1);
+        stream.corrupt(victim, 0);
+        intend(OUTCOME_RESYNC, t0, t0 + 31, amount);
+        if ((e / 2) % 2 == 0) intend(OUTCOME_SETTLING_TRIGGER, victim, victim, 0);
+        else intend(OUTCOME_SEARCH_TRIGGER, victim, victim, 0);
+        starts.push_back(t0);
+        victims.push_back(victim);
+      end
+      stream.follow_to(1024 * 25 + 1200);
+      skews = '{0, 0, 0, 0};
+      launch(stream, skews, 120, 1'b1);
+      for (int lane = 0; lane < 4; lane++) lane_wander(lane, 14.0 * core_period, 100);
+      foreach (starts[e]) begin
+        longint  word;
+        realtime predicted;
+        realtime at;
+        word = marker_index[segment][0] + ((starts[e] + 31) / 4) / 2;
+        while (lane_sent(0) <= word - 8) @(negedge core_clk);
+        predicted = lane_time(0, word - 8) + 16.0 * core_period;
+        at = predicted + (1.0 + e / 2) * core_period;
+        if (at > $realtime) #(at - $realtime);
+        lane_step(e % 4, core_period);
+        #(20.0 * core_period);
+        for (int lane = 0; lane < 4; lane++) if (lane != e % 4) lane_step(lane, core_period);
+        wait_triggers(e + 1);
+        rearm_after(victims[e]);
+      end
+      wait_sent(1024 * 25 + 600);
+      close_segment_now();
+      finish_checks(40);
+    endtask
+
+    // Registers, memories and ERROR cases over AHB, then log contents and the log
+    // holding register after a short compare.
+    task automatic test_ahb();
+      logic [31:0]          value;
+      logic [31:0]          words [$];
+      bit                   error;
+      int                   waits;
+      int                   word_addresses [$];
+      int                   groups [$];
+      logic [15:0]          read_only [$];
+      logic [15:0]          unmapped [$];
+      transfer_t      list [$];
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      reset_everything();
+
+      // values after reset
+      expect_register(CTRL, 32'h0);
+      expect_register(COMMAND, 32'h0);
+      expect_register(STATUS, 32'h0);
+      expect_register(START, 32'h0);
+      expect_register(LENGTH, 32'd8192);
+      expect_register(LOG_COUNT, 32'h0);
+      expect_register(RESYNC_COUNT, 32'h0);
+      expect_register(TRIG_POSITION, 32'h0);
+      expect_register(TRIG_TIME_LOW, 32'h0);
+      expect_register(TRIG_TIME_HIGH, 32'h0);
+      expect_register(BASE, 32'h0);
+      expect_register(LOG + 4, 32'h0);
+      expect_register(LOG + 8 * 37 + 4, 32'h0);
+      read_slip();
+      model = new(slip);
+      golden_builder = new(model, seed);
+      golden_builder.make_reference(256);
+      golden_builder.make_masks(8, 50);
+
+      // IDLE and BUSY get a zero-wait OKAY, an unselected transfer is ignored
+      u_ahb.single(1'b1, START, 32'h55, value, error, 3'd2, 2'b00, 1'b1, 1'b0, waits);
+      check(!error && waits == 0, "IDLE transfer not answered with a zero-wait OKAY");
+      u_ahb.single(1'b1, START, 32'h55, value, error, 3'd2, 2'b01, 1'b1, 1'b0, waits);
+      check(!error && waits == 0, "BUSY transfer not answered with a zero-wait OKAY");
+      u_ahb.single(1'b1, START, 32'h55, value, error, 3'd2, 2'b10, 1'b0, 1'b0, waits);
+      check(!error && waits == 0, "unselected transfer was not ignored");
+      expect_register(START, 32'h0);
+
+      // read-only registers refuse writes and keep their values
+      read_only = '{STATUS, LOG_COUNT, RESYNC_COUNT, TRIG_POSITION, TRIG_TIME_LOW, TRIG_TIME_HIGH, BASE, PARAMETERS};
+      foreach (read_only[i]) begin
+        read_register(read_only[i], value);
+        expect_error(1'b1, read_only[i], ~value);
+        expect_register(read_only[i], value);
+      end
+      expect_error(1'b1, LOG, 32'h1);
+      expect_error(1'b1, LOG + 4, 32'h1);
+
+      // unmapped offsets, sizes other than a word, misaligned addresses
+      unmapped = '{16'h0030, 16'h003C, 16'h0100, 16'h1FFC, 16'h2800, 16'h2FFC, 16'h4000, 16'h7FFC};
+      foreach (unmapped[i]) begin
+        expect_error(1'b0, unmapped[i]);
+        expect_error(1'b1, unmapped[i], 32'h1);
+      end
+      expect_error(1'b1, CTRL, 32'h1, 3'd0);
+      expect_error(1'b1, CTRL, 32'h1, 3'd1);
+      expect_error(1'b0, CTRL, 32'h0, 3'd0);
+      expect_error(1'b0, START, 32'h0, 3'd1);
+      expect_error(1'b0, START, 32'h0, 3'd3);
+      expect_error(1'b1, START + 1, 32'h5);
+      expect_error(1'b0, START + 2);
+      expect_error(1'b1, REFERENCE + 2, 32'h0);
+      expect_error(1'b1, MASK + 16'h11, 32'h0);
+      expect_register(CTRL, 32'h0);
+      expect_register(START, 32'h0);
+
+      // START and LENGTH
+      write_register(START, 32'hFFFF_E123);
+      expect_register(START, 32'h0000_0123);
+      write_register(START, 32'h1FFF);
+      expect_register(START, 32'h1FFF, 32'h1FFF);
+      write_register(LENGTH, 32'd64);
+      expect_register(LENGTH, 32'd64, 32'h3FFF);
+      write_register(LENGTH, 32'd8192);
+      expect_register(LENGTH, 32'd8192, 32'h3FFF);
+      write_register(LENGTH, 32'd4096);
+      expect_register(LENGTH, 32'd4096, 32'h3FFF);
+      expect_error(1'b1, LENGTH, 32'd100);
+      expect_error(1'b1, LENGTH, 32'd32);
+      expect_error(1'b1, LENGTH, 32'd0);
+      expect_error(1'b1, LENGTH, 32'd8224);
+      expect_error(1'b1, LENGTH, 32'd65);
+      expect_error(1'b1, LENGTH, 32'd8191);
+      expect_register(LENGTH, 32'd4096, 32'h3FFF);
+
+      // reference words in every bank pair, even and odd
+      word_addresses = '{0, 1, 2, 3, 510, 511, 512, 513, 1023, 1024, 1535, 1536, 2046, 2047};
+      list.delete();
+      foreach (word_addresses[i])
+        for (int j = 0; j < 4; j++) begin
+          words.push_back(golden_builder.next());
+          list.push_back(make_transfer(1'b1, REFERENCE + 16'(16 * word_addresses[i] + 4 * j), words[$],
+                                       (j == 0) ? 2'b10 : 2'b11));
+        end
+      u_ahb.execute(list);
+      foreach (list[i]) if (list[i].error) fail($sformatf("reference write to %h got ERROR", list[i].address));
+      foreach (word_addresses[i])
+        for (int j = 0; j < 4; j++)
+          expect_register(REFERENCE + 16'(16 * word_addresses[i] + 4 * j), words[4 * i + j]);
+
+      // staging survives a commit, and both memories share it
+      write_register(REFERENCE + 16'(16 * 6 + 12), 32'hC0DE_0006);
+      expect_register(REFERENCE + 16'(16 * 6), words[4 * 13]);
+      expect_register(REFERENCE + 16'(16 * 6 + 4), words[4 * 13 + 1]);
+      expect_register(REFERENCE + 16'(16 * 6 + 8), words[4 * 13 + 2]);
+      expect_register(REFERENCE + 16'(16 * 6 + 12), 32'hC0DE_0006);
+      write_register(REFERENCE + 16'(16 * 7), 32'hA000_0007);
+      write_register(REFERENCE + 16'(16 * 7 + 4), 32'hA100_0007);
+      write_register(REFERENCE + 16'(16 * 7 + 8), 32'hA200_0007);
+      write_register(MASK + 16'(16 * 9 + 12), 32'h0);
+      expect_register(MASK + 16'(16 * 9), 32'hA000_0007);
+      expect_register(MASK + 16'(16 * 9 + 4), 32'hA100_0007);
+      expect_register(MASK + 16'(16 * 9 + 8), 32'hA200_0007);
+      expect_register(MASK + 16'(16 * 9 + 12), 32'h0);
+
+      // mask groups in both RAMs' halves
+      groups = '{0, 1, 127, 128, 255};
+      words.delete();
+      list.delete();
+      foreach (groups[i])
+        for (int j = 0; j < 4; j++) begin
+          words.push_back((j == 3) ? 32'h0 : golden_builder.next());
+          list.push_back(make_transfer(1'b1, MASK + 16'(16 * groups[i] + 4 * j), words[$], (j == 0) ? 2'b10 : 2'b11));
+        end
+      u_ahb.execute(list);
+      foreach (list[i]) if (list[i].error) fail($sformatf("mask write to %h got ERROR", list[i].address));
+      foreach (groups[i])
+        for (int j = 0; j < 4; j++) expect_register(MASK + 16'(16 * groups[i] + 4 * j), words[4 * i + j]);
+
+      // while enabled: memories and START/LENGTH writes refused
+      write_register(CTRL, 32'h1);
+      expect_register(CTRL, 32'h1, 32'h1);
+      expect_error(1'b0, REFERENCE + 16'(16 * 6));
+      expect_error(1'b1, REFERENCE + 16'(16 * 6 + 12), 32'h0);
+      expect_error(1'b0, MASK + 16'(16 * 1));
+      expect_error(1'b1, MASK + 16'(16 * 1 + 12), 32'h0);
+      expect_error(1'b1, START, 32'h3);
+      expect_error(1'b1, LENGTH, 32'd512);
+      expect_register(START, 32'h1FFF, 32'h1FFF);
+      expect_register(LENGTH, 32'd4096, 32'h3FFF);
+      write_register(CTRL, 32'h0);
+      expect_register(REFERENCE + 16'(16 * 6 + 12), 32'hC0DE_0006);
+
+      // back-to-back transfers
+      list.delete();
+      list.push_back(make_transfer(1'b1, START, 32'h0010));
+      list.push_back(make_transfer(1'b0, START, 32'h0));
+      list.push_back(make_transfer(1'b1, LENGTH, 32'd256, 2'b11));
+      list.push_back(make_transfer(1'b0, LENGTH, 32'h0, 2'b11));
+      list.push_back(make_transfer(1'b0, PARAMETERS, 32'h0));
+      list.push_back(make_transfer(1'b1, 16'h0040, 32'h0));
+      list.push_back(make_transfer(1'b0, CTRL, 32'h0));
+      u_ahb.execute(list);
+      check(!list[0].error && !list[1].error && list[1].rdata[12:0] == 13'h10, "back-to-back START write and read");
+      check(!list[2].error && !list[3].error && list[3].rdata[13:0] == 14'd256, "back-to-back LENGTH write and read");
+      check(!list[4].error && list[4].rdata[7:0] == 8'(slip), "back-to-back PARAMETERS read");
+      check(list[5].error, "back-to-back unmapped write not refused");
+      check(!list[6].error && list[6].rdata[0] == 1'b0, "read after a refused transfer");
+
+      // a short compare to fill the log
+      program_length_start(256, int'(seed % 256));
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      stream = new_stream();
+      stream.follow_to(400);
+      stream.slip(2);
+      intend(OUTCOME_RESYNC, 400, 431, 2);
+      stream.follow_to(800);
+      stream.slip(-slip);
+      intend(OUTCOME_RESYNC, 800, 831, -slip);
+      stream.follow_to(1401);
+      stream.corrupt(1400, 4);
+      intend(OUTCOME_SEARCH_TRIGGER, 1400, 1400, 0);
+      stream.follow_to(2600);
+      stream.slip(1);
+      intend(OUTCOME_RESYNC, 2600, 2631, 1);
+      stream.follow_to(3401);
+      stream.corrupt(3400, 9);
+      intend(OUTCOME_SEARCH_TRIGGER, 3400, 3400, 0);
+      stream.follow_to(4800);
+      skews = '{0, 1, 2, 3};
+      launch(stream, skews, 12, 1'b1);
+      wait_triggers(1);
+      rearm_after(1400);
+      wait_triggers(2);
+      wait_sent(4000);
+      close_segment_now();
+      finish_checks(16);
+
+      // a +4 read returns the holding register, whichever entry it names
+      if (model.log.size() >= 2) begin
+        bit [63:0] second;
+        second = kerkrade_cmp_model::pack_entry(model.log[1]);
+        expect_register(LOG + 8, second[31:0]);
+        expect_register(LOG + 4, second[63:32]);
+      end
+      expect_status(32'h0000_0010, 32'h0000_0010);
+      write_register(COMMAND, 32'h2);
+      expect_status(32'h0000_0000, 32'h0000_0F70);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // resets
+
+    task automatic core_reset_pulse(realtime length = CORE_RESET_MINIMUM);
+      core_rst_n = 1'b0;
+      #(length);
+      core_rst_n = 1'b1;
+    endtask
+
+    task automatic bus_reset_pulse(realtime length = BUS_RESET_MINIMUM);
+      hresetn = 1'b0;
+      u_ahb.bus_reset = 1;
+      #(length);
+      hresetn = 1'b1;
+      u_ahb.bus_reset = 0;
+      u_ahb.stall_allowed_until = $realtime + 16.5 * core_period;
+    endtask
+
+    task automatic flush_lanes();
+      for (int lane = 0; lane < 4; lane++) lane_flush(lane);
+    endtask
+
+    task automatic wait_hclk(int count);
+      repeat (count) @(posedge hclk);
+    endtask
+
+    // registers after core reset; start is what the first access after it left
+    task automatic expect_core_reset_state(logic [31:0] start_value);
+      expect_register(CTRL, 32'h0);
+      expect_register(STATUS, 32'h0);
+      expect_register(START, start_value);
+      expect_register(LENGTH, 32'd8192);
+      expect_register(LOG_COUNT, 32'h0);
+      expect_register(RESYNC_COUNT, 32'h0);
+      expect_register(TRIG_POSITION, 32'h0);
+      expect_register(TRIG_TIME_LOW, 32'h0);
+      expect_register(TRIG_TIME_HIGH, 32'h0);
+      expect_register(BASE, 32'h0);
+      expect_register(LOG + 4, 32'h0);
+      check(trig_position == '0 && trig_timestamp == '0 && !trig_pulse, "trigger outputs not zero after core reset");
+    endtask
+
+    task automatic expect_reference_word(int address, logic [127:0] word);
+      for (int j = 0; j < 4; j++) expect_register(REFERENCE + 16'(16 * address + 4 * j), word[32 * j +: 32]);
+    endtask
+
+    task automatic read_reference_word(int address, output logic [127:0] word);
+      for (int j = 0; j < 4; j++) begin
+        logic [31:0] value;
+        read_register(REFERENCE + 16'(16 * address + 4 * j), value);
+        word[32 * j +: 32] = value;
+      end
+    endtask
+
+    task automatic write_reference_word(int address, logic [127:0] word);
+      for (int j = 0; j < 4; j++) write_register(REFERENCE + 16'(16 * address + 4 * j), word[32 * j +: 32]);
+    endtask
+
+    // a compare segment with two resyncs and a trigger at 1200
+    function automatic kerkrade_cmp_stimulus short_stream(longint length_samples);
+      kerkrade_cmp_stimulus stream;
+      stream = new_stream();
+      stream.follow_to(300);
+      stream.slip(slip);
+      stream.follow_to(700);
+      stream.slip(-1);
+      stream.follow_to(1201);
+      stream.corrupt(1200, 0);
+      stream.follow_to(length_samples);
+      return stream;
+    endfunction
+
+    function automatic void short_intents();
+      intend(OUTCOME_RESYNC, 300, 331, slip);
+      intend(OUTCOME_RESYNC, 700, 731, -1);
+      intend(OUTCOME_SEARCH_TRIGGER, 1200, 1200, 0);
+    endfunction
+
+    // core_rst_n alone: in mid-traffic with an access in its first cycle after, after
+    // an even and an odd number of transfers (no replay), and in each cycle of a
+    // transfer between hclk and core_clk; then the compare restarts.
+    task automatic test_reset_core();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      logic [31:0]          value;
+      logic [127:0]         entry_old;
+      logic [127:0]         entry_new;
+      bit                   error;
+      longint               low;
+      longint               high;
+      bring_up(256, int'(seed % 256), 40);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      stream = short_stream(6000);
+      short_intents();
+      skews = '{1, 0, 3, 2};
+      launch(stream, skews, 12, 1'b1);
+      wait_triggers(1);
+      rearm_after(1200);
+      wait_sent(2400);
+      evaluate_to(compared_low());
+      check_registers();
+
+      // mid-traffic, with an access in the first hclk cycle after the reset ends
+      low = compared_low();
+      high = sent_samples();
+      core_rst_n = 1'b0;
+      flush_lanes();
+      close_segment(low, high);
+      check_triggers();
+      model.core_reset();
+      #(CORE_RESET_MINIMUM);
+      core_rst_n = 1'b1;
+      access(1'b1, START, 32'h00AB, value, error, 3'd2, 1'b1);
+      $display("write in the first hclk cycle after core_rst_n: %s", error ? "ERROR" : "OKAY");
+      wait_hclk(8);
+      expect_core_reset_state(error ? 32'h0 : 32'h00AB);
+      for (int a = 0; a < 4; a++) expect_reference_word(a, {model.reference[4 * a + 3], model.reference[4 * a + 2],
+                                                              model.reference[4 * a + 1], model.reference[4 * a]});
+      expect_register(MASK + 16'(16 * 1), model.mask[1]);
+
+      // even number of transfers since the bridge was cleared, ending on a commit
+      core_reset_pulse();
+      wait_hclk(8);
+      entry_new = {golden_builder.next(), golden_builder.next(), golden_builder.next(), golden_builder.next()};
+      write_reference_word(100, entry_new);
+      core_reset_pulse();
+      wait_hclk(8);
+      expect_reference_word(100, entry_new);
+      // odd number, ending on a commit
+      core_reset_pulse();
+      wait_hclk(8);
+      read_register(PARAMETERS, value);
+      entry_new = {golden_builder.next(), golden_builder.next(), golden_builder.next(), golden_builder.next()};
+      write_reference_word(101, entry_new);
+      core_reset_pulse();
+      wait_hclk(8);
+      expect_reference_word(101, entry_new);
+      // odd, ending on CTRL.enable
+      core_reset_pulse();
+      wait_hclk(8);
+      write_register(CTRL, 32'h1);
+      core_reset_pulse();
+      wait_hclk(8);
+      expect_register(CTRL, 32'h0);
+      // even, ending on START
+      core_reset_pulse();
+      wait_hclk(8);
+      write_register(START, 32'h5);
+      write_register(START, 32'h7);
+      core_reset_pulse();
+      wait_hclk(8);
+      expect_register(START, 32'h0);
+
+      // in each cycle of a commit crossing from hclk to core_clk and back
+      read_reference_word(102, entry_old);
+      for (int i = 0; i < 16; i++) begin
+        logic [31:0] last_word;
+        bit          probe_error;
+        logic [127:0] seen;
+        entry_new = {golden_builder.next(), golden_builder.next(), golden_builder.next(), golden_builder.next()};
+        for (int j = 0; j < 3; j++) write_register(REFERENCE + 16'(16 * 102 + 4 * j), entry_new[32 * j +: 32]);
+        last_word = entry_new[127:96];
+        fork
+          access(1'b1, REFERENCE + 16'(16 * 102 + 12), last_word, value, probe_error);
+          begin
+            @(posedge hclk);
+            #((0.5 + 2.0 * i) * core_period);
+            core_reset_pulse();
+          end
+        join
+        wait_hclk(8);
+        read_reference_word(102, seen);
+        if (seen != entry_old && seen != entry_new)
+          fail($sformatf("reset %0d ns into a commit left word 102 as %h, neither old %h nor new %h",
+                         2 * i, seen, entry_old, entry_new));
+        if (!probe_error && seen != entry_new)
+          fail($sformatf("commit answered OKAY but lost by a reset %0d ns into it", 2 * i));
+        entry_old = seen;
+      end
+
+      // the compare restarts
+      program_length_start(256, int'((seed + 77) % 256));
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      stream = short_stream(3000);
+      short_intents();
+      launch(stream, skews, 40, 1'b1);
+      wait_triggers(2);
+      wait_sent(2400);
+      close_segment_now();
+      finish_checks();
+    endtask
+
+    // hresetn alone: in mid-traffic while the compare runs (registers and compare carry
+    // on), with an access in its first cycle after, and in each cycle of a transfer.
+    task automatic test_reset_ahb();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      logic [31:0]          value;
+      logic [31:0]          old_start;
+      logic [31:0]          start_value;
+      bit                   error;
+      start_value = (seed + 31) % 256;
+      bring_up(256, int'(start_value), 40);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      stream = new_stream();
+      for (int k = 0; k < 10; k++) begin
+        stream.follow_to(400 + 500 * k);
+        stream.slip((k % 3 == 0) ? slip : (k % 3 == 1) ? -2 : 1);
+        intend(OUTCOME_RESYNC, 400 + 500 * k, 431 + 500 * k, (k % 3 == 0) ? slip : (k % 3 == 1) ? -2 : 1);
+      end
+      stream.follow_to(5801);
+      stream.corrupt(5800, 0);
+      intend(OUTCOME_SEARCH_TRIGGER, 5800, 5800, 0);
+      stream.follow_to(7200);
+      skews = '{3, 1, 0, 2};
+      launch(stream, skews, 12, 1'b1);
+
+      for (int r = 0; r < 4; r++) begin
+        wait_sent(600 + 1200 * r);
+        fork
+          access(1'b0, RESYNC_COUNT, 32'h0, value, error);
+          begin
+            @(posedge hclk);
+            #((4.5 + 3.0 * r) * core_period);
+            bus_reset_pulse();
+          end
+        join
+        access(1'b0, START, 32'h0, value, error, 3'd2, 1'b1);
+        if (error || value != start_value)
+          fail($sformatf("START read in the first cycle after hresetn: %s, %h", error ? "ERROR" : "OKAY", value));
+        wait_hclk(4);
+        expect_register(CTRL, 32'h1);
+        expect_register(START, start_value);
+        expect_register(LENGTH, 32'd256);
+      end
+      wait_triggers(1, 20000);
+      wait_sent(6600);
+      write_register(CTRL, 32'h0);
+      close_segment_now();
+
+      // in each cycle of a START write
+      old_start = start_value;
+      for (int i = 0; i < 16; i++) begin
+        logic [31:0] written;
+        written = 32'((old_start + 1 + i) % 8192);
+        fork
+          access(1'b1, START, written, value, error);
+          begin
+            @(posedge hclk);
+            #((0.5 + 2.0 * i) * core_period);
+            bus_reset_pulse();
+          end
+        join
+        access(1'b0, START, 32'h0, value, error, 3'd2, 1'b1);
+        if (error || (value != old_start && value != written))
+          fail($sformatf("START read in the first cycle after a reset %0d ns into its write: %s, %h", 2 * i,
+                         error ? "ERROR" : "OKAY", value));
+        wait_hclk(8);
+        read_register(START, value);
+        if (value != old_start && value != written)
+          fail($sformatf("START is %h after a reset %0d ns into its write of %h over %h", value, 2 * i, written,
+                         old_start));
+        wait_hclk(8);
+        expect_register(START, value);
+        old_start = value;
+      end
+      finish_checks();
+    endtask
+
+    // each lane reset alone in mid-stream at its minimum length, at eight phases of the
+    // lane clock; lockstep and alignment restart and the compare restarts on new markers
+    task automatic test_reset_lane();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      logic [31:0]          value;
+      bring_up(256, int'(seed % 256), 40);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      for (int r = 0; r < 8; r++) begin
+        int      lane;
+        realtime offset;
+        longint  low;
+        longint  high;
+        lane = r % 4;
+        offset = (0.25 * lane + 1.0 * (r / 4)) * core_period;
+        stream = short_stream(2600);
+        foreach (skews[l]) skews[l] = stream.range(0, 4);
+        short_intents();
+        launch(stream, skews, 40, 1'b1);
+        wait_triggers(r + 1);
+        rearm_after(1200);
+        wait_sent(1800);
+        case (lane)
+          0: @(posedge rx_clk0);
+          1: @(posedge rx_clk1);
+          2: @(posedge rx_clk2);
+          default: @(posedge rx_clk3);
+        endcase
+        #(offset);
+        low = compared_low();
+        high = sent_samples();
+        set_lane_reset(lane, 1'b0);
+        flush_lanes();
+        #(LANE_RESET_MINIMUM);
+        set_lane_reset(lane, 1'b1);
+        close_segment(low, high);
+        wait_cycles(40);
+        expect_status(32'h0000_0000, 32'h0000_0F03);
+      end
+      stream = short_stream(2600);
+      skews = '{4, 0, 2, 1};
+      short_intents();
+      launch(stream, skews, 40, 1'b1);
+      wait_triggers(9);
+      wait_sent(2000);
+      expect_status(32'h0000_0003, 32'h0000_0F63);
+      close_segment_now();
+      finish_checks(24);
+    endtask
+
+    // Sustained phase wander of up to one lane word on every lane with no sample
+    // lost, then one lane clock running fast until its buffer overflows: overflow
+    // status, lockstep and compare restart on new markers, and the sticky clear.
+    task automatic test_wander();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      realtime              phase [4];
+      logic [31:0]          value;
+      longint               low;
+      longint               high;
+      int                   fast;
+      int                   polls;
+      bring_up(256, int'(seed % 256), 40);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      stream = new_stream();
+      for (int k = 0; k < 8; k++) begin
+        stream.follow_to(400 + 500 * k);
+        stream.slip((k % 2 == 0) ? slip : -2);
+        intend(OUTCOME_RESYNC, 400 + 500 * k, 431 + 500 * k, (k % 2 == 0) ? slip : -2);
+      end
+      stream.follow_to(4401);
+      stream.corrupt(4400, 0);
+      intend(OUTCOME_SEARCH_TRIGGER, 4400, 4400, 0);
+      stream.follow_to(6400);
+      skews = '{1, 3, 0, 2};
+      launch(stream, skews, 12, 1'b1);
+      foreach (phase[lane]) phase[lane] = 0.0;
+      while (sent_samples() < 4800) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          realtime target;
+          target = 0.5 * golden_builder.range(-4, 4) * core_period;
+          lane_wander(lane, target - phase[lane], golden_builder.range(30, 80));
+          phase[lane] = target;
+        end
+        wait_cycles(200);
+      end
+      wait_triggers(1);
+      expect_status(32'h0000_0001, 32'h0000_0F61);
+      close_segment_now();
+
+      // one lane fast until it overflows
+      fast = int'(seed % 4);
+      write_register(CTRL, 32'h1);
+      stream = new_stream();
+      stream.follow_to(12000);
+      launch(stream, skews, 12, 1'b1);
+      wait_sent(1000);
+      low = compared_low();
+      lane_period(fast, 1.6 * core_period);
+      polls = 0;
+      do begin
+        read_register(STATUS, value);
+        polls++;
+      end while (value[8 + fast] == 1'b0 && polls < 100);
+      high = sent_samples();
+      lane_period(fast, 2.0 * core_period);
+      flush_lanes();
+      close_segment(low, high);
+      check(value[8 + fast] == 1'b1, $sformatf("lane %0d ran fast but no overflow was reported", fast));
+      wait_cycles(100);
+      expect_status(32'h0000_0000 | (32'h100 << fast), 32'h0000_0F03);
+      write_register(COMMAND, 32'h2);
+      expect_status(32'h0000_0000, 32'h0000_0F70);
+      stream = short_stream(3000);
+      short_intents();
+      launch(stream, skews, 40, 1'b1);
+      wait_triggers(2);
+      wait_sent(2400);
+      expect_status(32'h0000_0013, 32'h0000_0F73);
+      close_segment_now();
+      finish_checks();
+    endtask
+
+    // All resets together at their minimum lengths from three random states reached by
+    // random lane words and markers, wander and bus traffic; then normal operation.
+    task automatic test_reset_all();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      logic [31:0]          value;
+      bit                   error;
+      reset_everything();
+      read_slip();
+      model = new(slip);
+      golden_builder = new(model, seed);
+      golden_builder.make_reference(256);
+      golden_builder.make_masks(8, 40);
+      for (int iteration = 0; iteration < 3; iteration++) begin
+        monitor_on = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int k = 0; k < 400; k++)
+            lane_push(lane, {golden_builder.range(0, 7) == 0, golden_builder.next(), golden_builder.next()});
+          lane_wander(lane, golden_builder.range(-2, 2) * core_period, 50);
+        end
+        write_register(LENGTH, 32'(64 * golden_builder.range(1, 8)));
+        write_register(START, 32'(golden_builder.range(0, 63)));
+        write_register(CTRL, 32'h1);
+        for (int k = 0; k < 12; k++) begin
+          logic [15:0] address;
+          int          pick;
+          pick = golden_builder.range(0, 4);
+          address = (pick == 0) ? 16'(4 * golden_builder.range(0, 15)) :
+                    (pick == 1) ? LOG + 16'(4 * golden_builder.range(0, 511)) :
+                    (pick == 2) ? MASK + 16'(4 * golden_builder.range(0, 1023)) :
+                    (pick == 3) ? REFERENCE + 16'(4 * golden_builder.range(0, 8191)) : 16'h4000;
+          if (address == COMMAND) address = STATUS;
+          access(golden_builder.range(0, 1) == 1, address, golden_builder.next(), value, error);
+        end
+        if (iteration == 1) write_register(CTRL, 32'h0);
+        wait_cycles(golden_builder.range(0, 300));
+        #(0.1 * golden_builder.range(0, 39) * core_period);
+
+        core_rst_n = 1'b0;
+        hresetn = 1'b0;
+        for (int lane = 0; lane < 4; lane++) set_lane_reset(lane, 1'b0);
+        u_ahb.bus_reset = 1;
+        flush_lanes();
+        #(LANE_RESET_MINIMUM);
+        for (int lane = 0; lane < 4; lane++) set_lane_reset(lane, 1'b1);
+        #(CORE_RESET_MINIMUM - LANE_RESET_MINIMUM);
+        core_rst_n = 1'b1;
+        hresetn = 1'b1;
+        u_ahb.bus_reset = 0;
+        u_ahb.stall_allowed_until = $realtime + 16.5 * core_period;
+        monitor_on = 1'b1;
+        access(1'b0, CTRL, 32'h0, value, error, 3'd2, 1'b1);
+        if (!error && value != 32'h0) fail($sformatf("CTRL reads %h in the first cycle after all resets", value));
+        wait_hclk(8);
+        expect_core_reset_state(32'h0);
+        model.core_reset();
+      end
+
+      program_length_start(256, int'(seed % 256));
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      stream = short_stream(3000);
+      short_intents();
+      skews = '{0, 2, 1, 3};
+      launch(stream, skews, 40, 1'b1);
+      wait_triggers(1);
+      wait_sent(2400);
+      close_segment_now();
+      finish_checks();
+    endtask
+
+  endclass
+
+  //--------------------------------------------------------------------------
+  // Runs, one per plusargs entry:
+  //   workload     sustained traffic at the nominal clocks, FIGURE samples_per_cycle,
+  //                log ring wrap and an entry overwritten between its two reads
+  //   skew8        exit criterion: 8 words of skew, opposite wander, slow synchronizers
+  //   skew14       alignment error at 14 words of skew (the decisions moved the
+  //                threshold from 9 words), recovery, marker error, sticky clear
+  //   slips        +-1 and +-SLIP at each base mod 4, moves across the wrap, tie rules
+  //   trigger      word-edge mismatches, triggers in a search and in settling,
+  //                tolerance limits, STATUS, restart after CTRL.enable
+  //   settle       a skipped read slot in each of the five settling words
+  //   ahb          registers, memories, ERROR cases, LENGTH refusal, log reads
+  //   reset_core   core_rst_n alone, replay cases and each cycle of a transfer
+  //   reset_ahb    hresetn alone, mid-traffic and in each cycle of a transfer
+  //   reset_lane   each rx reset alone, lockstep and alignment restart
+  //   reset_all    all resets together from random states
+  //   wander       sustained phase wander, then an overflow and its restart
+
+  kerkrade_cmp_tb_sequencer sequencer;
+
+  initial begin
+    real   period_value;
+    int    limit_us;
+    if ($value$plusargs("period_ns=%f", period_value)) core_period = period_value;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    case (test_name)
+      "skew8": begin
+        lane_timing(0, 2.45 * core_period);
+        lane_timing(1, 1.2 * core_period);
+        lane_timing(2, 1.8 * core_period);
+        lane_timing(3, 0.55 * core_period);
+      end
+      "settle":
+        for (int lane = 0; lane < 4; lane++) lane_timing(lane, (0.8 + 0.05 * lane) * core_period);
+      default:
+        for (int lane = 0; lane < 4; lane++) lane_timing(lane, (0.85 + 0.45 * lane) * core_period);
+    endcase
+    limit_us = (test_name == "workload") ? 120 : 60;
+    fork
+      begin
+        #(limit_us * 1000.0 * core_period);
+        $display("BENCH FAIL watchdog after %0d us", limit_us);
+        $finish;
+      end
+    join_none
+    $display("test %s seed %0d", test_name, seed);
+    sequencer = new();
+    case (test_name)
+      "workload": sequencer.test_workload();
+      "skew8": sequencer.test_skew8();
+      "skew14": sequencer.test_skew14();
+      "slips": sequencer.test_slips();
+      "trigger": sequencer.test_trigger();
+      "settle": sequencer.test_settle();
+      "ahb": sequencer.test_ahb();
+      "reset_core": sequencer.test_reset_core();
+      "reset_ahb": sequencer.test_reset_ahb();
+      "reset_lane": sequencer.test_reset_lane();
+      "reset_all": sequencer.test_reset_all();
+      "wander": sequencer.test_wander();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed", errors);
+    $finish;
+  end
+
+endmodule
