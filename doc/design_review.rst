@@ -43,7 +43,7 @@ Findings
      - The core reset, synchronized into hclk, also clears the hclk half,
        and the slave answers ERROR while it is seen there. Its minimum length
        (16 ns) keeps the core half held until the hclk toggle is clear.
-     - ``test=reset_core``, ``test=reset_min``
+     - ``test=reset_core``, ``test=reset_all``
    * - R3
      - The base moved a fixed number of cycles after the decision. A skipped
        read slot in that time let only four words settle, and the fifth was
@@ -52,7 +52,7 @@ Findings
      - moderate
      - The settling interval is five valid words. The base moves from the
        sixth valid word after the word holding ``t0 + 31``.
-     - ``test=settling_bubble``
+     - ``test=settle``
    * - R4
      - At ``SLIP`` 8 and ``base mod 4 = 1`` the 40 samples that a move may
        need span words 20 to 30, and word 30 is read only with word 31. An
@@ -60,7 +60,7 @@ Findings
        after a +8 move.
      - moderate
      - The stream buffer holds ``SLIP + 4`` words, 12 at ``SLIP`` 8.
-     - ``test=move_phase``, ``test=slip4``, ``test=slip12``
+     - ``test=slips`` (built ``SLIP`` 4; the runs were also passed at ``SLIP`` 8 and 12 in builds outside the sign-off configuration)
    * - R5
      - With ``SLIP`` 12 and a length of 8168 samples the last group holds 8
        samples, and a move near the wrap needs the groups 254, 255, 0 and 1,
@@ -68,7 +68,7 @@ Findings
      - moderate
      - The reference length is a multiple of 32 from 64 to 8192. Other
        values are refused with ERROR.
-     - ``test=wrap``, ``test=ahb_enabled``
+     - ``test=slips``, ``test=ahb``
    * - R6
      - Software reads an entry's low word, the ring wraps and a new search
        overwrites the entry, and the high word then comes from a different
@@ -76,7 +76,7 @@ Findings
      - moderate
      - A read of the low word latches the whole entry, and the high word is
        read from that holding register.
-     - ``test=log_torn``
+     - ``test=workload``
    * - R7
      - The nearest register leaf to the far bank pair is about 129 um of M5
        away, which adds about 150 ps of latency and 335 ps of slew at the
@@ -114,7 +114,7 @@ Findings
      - serious
      - 12-word skew stores and a 12-slot window (latest marker slot minus
        earliest at most 11). A residual case remains open, see below.
-     - ``test=skew8``, ``test=skew_sweep``, ``test=skew14``
+     - ``test=skew8``, ``test=wander``, ``test=skew14``
    * - S2
      - A foreign reset asserted asynchronously could reach a domain that
        keeps running in the middle of a cycle. For example ``hresetn``
@@ -126,7 +126,7 @@ Findings
      - Every foreign reset passes a two-flop synchronizer in both edges and
        acts as a synchronous reset there. The minimum reset lengths include
        the synchronizer delay.
-     - ``test=reset_min``, ``test=reset_hclk``, ``test=reset_lane``,
+     - ``test=reset_all``, ``test=reset_ahb``, ``test=reset_lane``,
        sign-off's clock-domain crossing check
    * - S3
      - An overflow only set a sticky bit. The lane that dropped a word then
@@ -135,7 +135,7 @@ Findings
      - serious
      - An overflow event ends lockstep and alignment for all lanes, returns
        the compare to waiting, and the lanes realign on the next markers.
-     - ``test=overflow_restart``
+     - ``test=wander``
 
 Open points
 ===========
@@ -155,7 +155,7 @@ Open points
        1.5% of random starts at 8 words of skew with opposite wander. Fixed:
        the start cycle also drops the fifth word and the first read slot
        follows in the next cycle.
-     - ``test=skew8`` over many random phases
+     - ``test=skew8`` (one phase set; the start rule was checked over random phases in a cycle model outside the bench)
    * - bank row length
      - With 5 um channels and 1 um between pairs the row is 156.76 um, 0.76
        um longer than the 156 um arm at ``W = 312`` um. The row is placed

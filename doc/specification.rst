@@ -395,8 +395,10 @@ cycle, because the interval is counted in valid words. The decision-to-compare
 figure is counted without those postponing cycles, since they are not part of
 the loop.
 
-Both latencies are checked by RTL assertions, and the testbench measures them
-(runs ``latency`` and ``move_phase``).
+Both latencies are checked by RTL assertions in every run. The testbench
+sees only the ports, so it bounds the trigger latency from the arrival of the
+last mismatching word at the lane ports instead (runs ``trigger`` and
+``settle``).
 
 Elastic buffer and deskew
 =========================
@@ -960,140 +962,83 @@ Verification plan
 The testbench is self-checking and compares the trigger outputs, the log and
 the registers with the reference model written from this specification. It
 runs on RTL and on the netlists, at the built ``SLIP``, which it reads from
-the ``PARAMETERS`` register. Run names are given as ``test=NAME``.
+the ``PARAMETERS`` register. It drives the ports only, so rules about internal
+timing (the two latency limits, the stream buffer range) are held by RTL
+assertions, which every run evaluates. Run names are given as ``test=NAME``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 52 28
+   :widths: 16 56 28
 
    * - run
      - what it does and checks
      - rule or review item
-   * - ``smoke``
-     - aligned lanes, data equal to the reference, no trigger, every sample
-       compared
-     - compare start, sample order
-   * - ``lane_order``
-     - a distinct pattern per lane and half word, checked by forcing single
-       mismatches at known samples
-     - sample order
-   * - ``mask``
-     - masked channels, masks that change at group boundaries, slips that
-       move ``r`` across a boundary
-     - match definition, groups
-   * - ``tolerance``
-     - edges early and late by 1 to 3 samples with codes 0 to 3
-     - match definition
-   * - ``slip_sweep``
-     - every slip from ``-SLIP`` to ``+SLIP``, winner and log entry
-     - search, survivors, log entry
-   * - ``tie``
-     - the repeating pattern of the tie example
-     - tie rule
-   * - ``search_trigger``
-     - no survivor at ``t0``, last survivor lost mid-window, trigger
-       position and timestamp
-     - trigger in the search
-   * - ``settling_trigger``
-     - a mismatch in each settling word and in the tail of ``W``, no log
-       entry, base move still taken
-     - settling interval, trigger position
-   * - ``settling_bubble``
-     - a skipped slot in each of the five cycles after a window ends
-     - settling interval in valid words, R3
-   * - ``move_phase``
-     - moves of ``+SLIP`` and ``-SLIP`` at each value of ``base mod 4``,
-       first compare within 6 cycles
-     - stream buffer, R4, latency
-   * - ``wrap``
-     - ``±SLIP`` moves across the wrap at ``L`` = 64, 4096 and 8192
-     - reference length and wrap, R5
-   * - ``slip4``, ``slip12``
-     - ``move_phase`` and ``wrap`` at ``SLIP`` = 4 and 12
-     - parameter range
-   * - ``rearm``
-     - no search after a trigger until rearm, rearm while armed or waiting,
-       rearm during settling
-     - armed state
-   * - ``enable_abort``
-     - clear ``CTRL.enable`` mid-search and mid-settling, enable again
-     - compare start, waiting
-   * - ``latency``
-     - trigger latency and decision-to-compare latency against their limits
-     - pipeline
+   * - ``workload``
+     - nominal clock periods, about 10,600 core cycles of stream with 300
+       resyncs under mask and tolerance, a first and a final trigger, the log
+       ring past 256 entries, an entry overwritten between its two reads,
+       bus reads meeting log writes; prints ``FIGURE samples_per_cycle``
+     - throughput, log entry, R6
    * - ``skew8``
-     - lanes skewed by exactly 8 words, opposite one-word wander on the first
-       and last lanes, slowest synchronizer timing, every sample from the
-       markers on compared, no overflow, repeated over random phases
-     - skew budget, R1, S1, exit criterion
-   * - ``skew_sweep``
-     - skews of 0 to 8 words at random phases and wander
-     - alignment
+     - 8 words of lane skew, opposite one-word wander on lanes 0 and 3, the
+       slowest synchronizer phases, every sample from the markers on
+       compared, no overflow
+     - exit criterion, R1, S1
    * - ``skew14``
-     - 14 words of skew on steady phases gives an alignment error, then the
-       lanes align on later markers
-     - alignment error
-   * - ``marker_error``
-     - one lane's marker missing or extra after alignment
-     - marker error
-   * - ``overflow_restart``
-     - one lane's clock runs fast until it overflows
-     - overflow, lockstep restart, S3
-   * - ``wander``
-     - sustained phase wander with bubbles, no sample lost
-     - lane buffer fill
-   * - ``throughput``
-     - sustained workload of mixed slips and long matching runs, measures
-       samples per core cycle (at least 4.0) and writes the activity for power
-     - throughput
-   * - ``log_ring``
-     - more than 256 entries, ring index and ``LOG_COUNT``
-     - log entry
-   * - ``log_torn``
-     - an entry overwritten between the reads of its two words
-     - log holding register, R6
-   * - ``log_collision``
-     - AHB log reads in the cycle of a log write, same and other entry
-     - log RAM priority
-   * - ``ahb_map``
-     - reset values and access of every register, unmapped addresses,
-       unsupported sizes and alignments, IDLE and BUSY
-     - interface, ERROR rules
-   * - ``ahb_memory``
-     - reference and mask writes and reads through staging, shared staging,
-       a commit without the first three words
-     - staging and commit
-   * - ``ahb_enabled``
-     - memory accesses and ``START`` and ``LENGTH`` writes while enabled,
-       refused ``LENGTH`` values
-     - ERROR rules, R5
-   * - ``status_sticky``
-     - every sticky bit set and cleared, clear in the cycle of a new event
-     - status
+     - 14 words of skew on steady phases give an alignment error, then
+       recovery, a marker error and a sticky clear
+     - alignment error, marker error
+   * - ``slips``
+     - moves of ±1 and ±``SLIP`` at each value of ``base mod 4``, moves
+       across the wrap, the tie and smallest-magnitude rules, ``BASE`` after
+       every move
+     - search, survivors, R4, R5
+   * - ``trigger``
+     - mismatches at the first and last sample of lo and hi words, triggers
+       in a search, at ``t0+31``, in settling and at its end, settling
+       triggers whose position crosses the wrap, tolerance codes 1 to 3
+       exceeded by one, ``STATUS``, restart after ``CTRL.enable`` is cleared
+     - trigger position and timestamp, settling interval, tolerance
+   * - ``settle``
+     - a lane clock delayed so that a read slot is skipped, swept over 24
+       searches so that each of the five cycles after a window end is hit
+     - settling interval in valid words, R3
+   * - ``ahb``
+     - reset values, register access, unmapped addresses, sizes and
+       alignment, IDLE and BUSY, back-to-back transfers, ``LENGTH`` refused,
+       every bank of both memories, the shared staging register, refusals
+       while enabled, the log holding register
+     - interface, R5
    * - ``reset_core``
-     - ``core_rst_n`` alone after an odd and an even number of transfers,
-       during a transfer and in mid-traffic, an access in the first hclk cycle
-       after it ends, memory and registers checked afterwards
-     - reset rules, R2
+     - ``core_rst_n`` alone at 16 ns in mid-traffic with an access in the
+       first hclk cycle after it, after an odd and an even number of
+       transfers, and in each 2 ns step of a commit
+     - R2, reset table
+   * - ``reset_ahb``
+     - ``hresetn`` alone in mid-traffic while the compare carries on, an
+       access in the first hclk cycle after it, a sweep across a transfer
+     - reset table, S2
    * - ``reset_lane``
-     - each ``rx_rstN_n`` alone in mid-traffic, lockstep restart, words in
-       the first rx cycle after it ends
-     - reset rules
-   * - ``reset_hclk``
-     - ``hresetn`` alone during and between transfers, an access in the first
-       cycle after it ends, registers kept
-     - reset rules
-   * - ``reset_min``
-     - every reset at its minimum length, alone and together, from a random
-       start state, in each cycle of a bridge transfer and of a pointer
-       crossing
-     - minimum lengths, S2
-   * - ``xprop_reset``
-     - four-state simulation: no control output unknown after reset
-     - reset values
-   * - ``scan_shift``
-     - shift through every chain in shift mode
-     - scan
+     - each lane reset alone at 8 ns at eight phases, lockstep and alignment
+       restart for all lanes
+     - S2, S3, reset table
+   * - ``reset_all``
+     - all resets together at their minimum lengths from three random start
+       states
+     - minimum lengths
+   * - ``wander``
+     - sustained ±1-word wander with no sample lost, then a fast lane until
+       it overflows: status bit, restart, clear
+     - S3, overflow
+
+The bench does not time control writes against the stream, so the rules that
+``CTRL.enable`` cleared stops the compare at once and that a rearm in the
+cycle of a trigger leaves the unit armed are not tested, nor are a disable in
+mid-search, the marker spacing after ``CTRL.enable``, timestamp bits above 16,
+``LOG_COUNT`` wrapping and a lane whose marker never comes. Two checks stand
+outside the bench: a four-state simulation in Icarus in which no control
+output is unknown after reset, and a shift simulation through every scan
+chain.
 
 The floorplan, clock and power items (R7, R8, R9) are covered by flow checks,
 listed in the Kerkrade-CMP design review.

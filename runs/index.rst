@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the SDC's uncertainty; before clock tree
+synthesis the clocks are ideal and the parasitics are placement estimates.
+Area is standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - core_clk WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - :doc:`r01_first_synthesis`
+     - 248b64e
+     - synthesis, SLIP 8, 6 and 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,600 at SLIP 8, 8,089 at SLIP 4
+   * - :doc:`r02_placement`
+     - 40a8ba7
+     - detailed placement, SLIP 4
+     - +44.7
+     - 0
+     - not repaired
+     - 0 (estimate)
+     - not routed
+     - 8,877
