@@ -33,12 +33,20 @@ DONT_USE_SYNTH := $(DONT_USE_BASE) SDF* ICG*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+# Stages after placement read their own settings file, which includes config.mk
+orfs_stage = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1).mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_BASE)'
 
 # Stage inputs
 SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/synth.mk scripts/synth_cells.py
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/restore_sdc.tcl
 PLACE_INPUTS     = flow/place.mk flow/mux_channels.tcl flow/place_repair.tcl flow/scan_enable_tree.tcl
+CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/cts_sram_clocks.tcl flow/cts_repair.tcl \
+                   flow/cts_timing.tcl $(wildcard flow/scan_stitch.tcl)
+ROUTE_INPUTS     = flow/route.mk flow/route_global.tcl flow/route_report.tcl
+FINAL_INPUTS     = flow/final.mk flow/final_layer_rc.tcl flow/final_report.tcl scripts/layout_image.tcl
 
 # run_stage NAME, UPSTREAM, INPUTS, SETTINGS, COMMAND
 define run_stage
@@ -56,7 +64,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place ci-place place-report place-congestion outline clean-flow
+.PHONY: all ci synth floorplan place cts route final ci-place place-report place-congestion outline clean-flow
 
 all: place
 
@@ -75,6 +83,25 @@ place: floorplan
 	  $(ORFS) do-place DONT_USE_CELLS='$(DONT_USE_BASE)' && \
 	  $(MAKE) --no-print-directory place-report)
 
+cts: place
+	$(call run_stage,cts,place,$(CTS_INPUTS),$(DONT_USE_BASE),\
+	  rm -f $(RESULTS)/4_* && \
+	  $(call orfs_stage,cts) do-cts)
+
+route: cts
+	$(call run_stage,route,cts,$(ROUTE_INPUTS),$(DONT_USE_BASE),\
+	  rm -f $(RESULTS)/5_* && \
+	  $(call orfs_stage,route) do-route)
+
+# Fill, final report, GDS and a picture of the routed layout
+final: route
+	$(call run_stage,final,route,$(FINAL_INPUTS),$(DONT_USE_BASE),\
+	  rm -f $(RESULTS)/6_* && \
+	  $(call orfs_stage,final) do-finish && \
+	  $(call orfs_stage,final) do-gds && \
+	  KCMP_ODB=$(RESULTS)/6_final.odb KCMP_IMAGE=$(WORK)/kerkrade_cmp_routed.png \
+	  $(call orfs_stage,final) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=6_final_image > /dev/null)
+
 place-report:
 	KCMP_ODB=$(RESULTS)/3_place.odb KCMP_REPORT=$(REPORTS)/place_timing.txt \
 	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report > /dev/null
@@ -86,6 +113,11 @@ place-report:
 place-congestion:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/place_congestion.tcl) RUN_LOG_NAME_STEM=3_place_congestion > /dev/null
 	grep -A12 "Final congestion report" $(LOGS)/3_place_congestion.log
+
+# Landing checks: sign-off's function group, the flow through global
+# placement with its checks, the early constraint run, the own checks' tests
+ci:
+	scripts/ci_steps.sh
 
 # Synthesis through global placement, with the constraint, macro and supply checks
 ci-place: floorplan

@@ -149,7 +149,11 @@ module cmp_ref_stream #(
           end
         end
         STATE_SETUP: begin
-          state_q <= cfg_enable ? STATE_FILL : STATE_IDLE;
+          if (cfg_enable) begin
+            state_q <= STATE_FILL;
+          end else begin
+            state_q <= STATE_IDLE;
+          end
         end
         STATE_FILL: begin
           if (!cfg_enable) begin
