@@ -1,41 +1,63 @@
 #!/usr/bin/env bash
-# Landing checks, one step after another, with a closing count
+# Landing checks with a closing count. Independent steps run side by side
+# (sign-off's function group on 4 cores beside the flow on 8), each into its
+# own log, which is printed when the step ends.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 config=signoff/kerkrade_cmp.toml
 placed=build/flow/results/asap7/kerkrade_cmp/base/3_3_place_gp.odb
-passed=0
-failed=0
+logs=build/ci/logs
+rm -rf "$logs"
+mkdir -p "$logs"
+names=()
+pids=()
 
-step() {
+start() {
   local name=$1
   shift
   echo "=== $name: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: passed"
-  else
-    failed=$((failed + 1))
-    echo "=== $name: FAILED"
-  fi
+  "$@" >"$logs/$name.log" 2>&1 &
+  names+=("$name")
+  pids+=("$!")
 }
 
-step function signoff run "$config" --only lock,design,bench,mutants --out build/ci/function
-step place make ci-place
+passed=0
+failed=0
+
+finish() {
+  local i
+  for i in "${!pids[@]}"; do
+    if wait "${pids[$i]}"; then
+      passed=$((passed + 1))
+      result=passed
+    else
+      failed=$((failed + 1))
+      result=FAILED
+    fi
+    echo "=== ${names[$i]}: $result"
+    tail -n 40 "$logs/${names[$i]}.log"
+  done
+  names=()
+  pids=()
+}
+
+start function signoff run "$config" --only lock,design,bench,mutants -j 4 --out build/ci/function
+start place make ci-place NUM_CORES=8
+finish
+
+start four-state scripts/four_state_check
 if [ -f "$placed" ]; then
-  step early signoff run "$config" --early "$placed" --out build/ci/early
+  start early signoff run "$config" --early "$placed" -j 4 --out build/ci/early
+  for check in outline_check slvt_share gray_report eb_read_report; do
+    start "$check" scripts/run_check "$check" "$placed"
+  done
+  start check-tests tests/run_check_tests.sh "$placed"
 else
-  echo "=== early: no placed database at $placed"
+  echo "=== early and own checks: no placed database at $placed"
   failed=$((failed + 1))
 fi
-step four-state scripts/four_state_check
-if [ -f "$placed" ]; then
-  for check in outline_check slvt_share gray_report eb_read_report; do
-    step "$check" scripts/run_check "$check" "$placed"
-  done
-  step check-tests tests/run_check_tests.sh "$placed"
-fi
+finish
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
