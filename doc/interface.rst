@@ -617,8 +617,9 @@ port accepts a transfer while the logic behind it is still held:
   rises) every transfer gets ERROR. A transfer that is waiting for the core
   when the core reset clears the acknowledge toggle also ends with ERROR.
 * ``laneN_*``: words are dropped while the lane's write side is held, that is
-  until two ``rx_clkN`` edges after ``rx_rstN_n`` rises, or up to three after
-  ``core_rst_n`` rises. The lanes then realign on the next markers.
+  through the fourth ``rx_clkN`` edge after ``rx_rstN_n`` rises (two edges in
+  the reset synchronizer, one in the write side's own reset register and one
+  in the port register), or up to five after ``core_rst_n`` rises. The lanes then realign on the next markers.
 * ``trig_*``: zero until the first trigger after the reset.
 
 In test mode (``test_mode`` = 1) the reset synchronizers are bypassed, and

@@ -982,7 +982,9 @@ assertions, which every run evaluates. Run names are given as ``test=NAME``.
    * - ``skew8``
      - 8 words of lane skew, opposite one-word wander on lanes 0 and 3, the
        slowest synchronizer phases, every sample from the markers on
-       compared, no overflow
+       compared, no overflow; then eight lockstep restarts by a lane 0 reset,
+       one at each phase of lane 3's words, each of which must realign (the
+       marker spread reaches exactly 11 slots)
      - exit criterion, R1, S1
    * - ``skew14``
      - 14 words of skew on steady phases give an alignment error, then
@@ -996,12 +998,15 @@ assertions, which every run evaluates. Run names are given as ``test=NAME``.
    * - ``trigger``
      - mismatches at the first and last sample of lo and hi words, triggers
        in a search, at ``t0+31``, in settling and at its end, settling
-       triggers whose position crosses the wrap, tolerance codes 1 to 3
-       exceeded by one, ``STATUS``, restart after ``CTRL.enable`` is cleared
+       triggers whose position crosses the wrap or stops just short of it,
+       tolerance codes 1 to 3 exceeded by one, a toleranced channel that
+       must fail at offset ``-SLIP`` on each of channels 12 to 31, ``STATUS``,
+       restart after ``CTRL.enable`` is cleared
      - trigger position and timestamp, settling interval, tolerance
    * - ``settle``
      - a lane clock delayed so that a read slot is skipped, swept over 24
-       searches so that each of the five cycles after a window end is hit
+       searches so that each of the five cycles after a window end is hit,
+       and 16 more searches with three read attempts in a row skipped
      - settling interval in valid words, R3
    * - ``ahb``
      - reset values, register access, unmapped addresses, sizes and
@@ -1039,6 +1044,17 @@ mid-search, the marker spacing after ``CTRL.enable``, timestamp bits above 16,
 outside the bench: a four-state simulation in Icarus in which no control
 output is unknown after reset, and a shift simulation through every scan
 chain.
+
+Sign-off's mutant draw (seed default) leaves two survivors that no port
+shows. One forces ``running_q || match_start`` in the resync unit to 1, so
+words are taken while the compare is enabled and aligned but not yet
+started. The unit is then neither armed nor searching, every output is gated
+by the running flag, and the first marker word overwrites the state, so no
+port differs. The other inverts ``test_mode`` in lane 1's reset synchronizer
+bypass, which releases the write side two ``rx_clk1`` edges early. The words
+taken then are filler ahead of the next markers, and the interface allows
+either release, so no test can tell the two apart without failing the
+design as built.
 
 The floorplan, clock and power items (R7, R8, R9) are covered by flow checks,
 listed in the Kerkrade-CMP design review.

@@ -971,6 +971,34 @@ module kerkrade_cmp_tb;
       wait_sent(4200);
       expect_status(32'h0000_0001, 32'h0000_0F61);
       close_segment_now();
+
+      // Lockstep restarts by a lane 0 reset, at each phase of lane 3's words modulo
+      // eight, with 8 words of skew. The slot spread follows the lane phases at the
+      // restart, so lane 0 moves one word early and lane 3 one word late between the
+      // launch and the restart, and both move back before their markers arrive.
+      for (int r = 0; r < 8; r++) begin
+        write_register(CTRL, 32'h1);
+        while (lane_sent(3) % 8 != r) @(negedge core_clk);
+        set_lane_reset(0, 1'b0);
+        flush_lanes();
+        stream = new_stream();
+        stream.follow_to(301);
+        stream.corrupt(300, 0);
+        intend(OUTCOME_SEARCH_TRIGGER, 300, 300, 0);
+        stream.follow_to(1600);
+        launch(stream, skews, 48, 1'b1);
+        lane_wander(0, -2.0 * core_period, 4);
+        lane_wander(3, 2.0 * core_period, 4);
+        #(LANE_RESET_MINIMUM);
+        set_lane_reset(0, 1'b1);
+        wait_cycles(40);
+        lane_wander(0, 2.0 * core_period, 16);
+        lane_wander(3, -2.0 * core_period, 16);
+        wait_triggers(r + 2);
+        expect_status(32'h0000_0001, 32'h0000_0F61);
+        wait_sent(1000);
+        close_segment_now();
+      end
       finish_checks();
     endtask
 
@@ -1156,9 +1184,51 @@ module kerkrade_cmp_tb;
       return -1;
     endfunction
 
+    // A random reference of 256 samples holds a run of equal values around a
+    // toleranced position for only some channels, so each toleranced channel gets
+    // a run of eight ones and one of eight zeros in the first group where it is
+    // toleranced and unmasked. A run of eight holds a span of five at each phase.
+    function automatic bit [31:0] plant_edge_spans();
+      bit [31:0] planted;
+      planted = '0;
+      for (int c = 12; c < 32; c++) begin
+        for (int g = 0; g < model.length / 32 && !planted[c]; g++) begin
+          if (model.mask[g][c] || !model.tolerance_one[g][c]) continue;
+          for (int j = 0; j < 8; j++) begin
+            model.reference[32 * g + 4 + j][c] = 1'b1;
+            model.reference[32 * g + 16 + j][c] = 1'b0;
+          end
+          planted[c] = 1'b1;
+        end
+      end
+      return planted;
+    endfunction
+
+    // the first sample of a word from sample from on whose position at -SLIP has an
+    // unmasked, toleranced channel c that holds the opposite of value over its span
+    function automatic longint window_edge_victim(kerkrade_cmp_stimulus stream, longint from, int c, bit value);
+      for (longint t = 4 * ((from + 3) / 4); t < from + 4096; t += 4) begin
+        int  position;
+        int  group;
+        int  k;
+        bit  held;
+        position = model.wrap(t + model.start + stream.shift - slip);
+        group = position / 32;
+        if (model.mask[group][c]) continue;
+        k = model.tolerance_two[group][c] ? 2 : (model.tolerance_one[group][c] ? 1 : 0);
+        if (k == 0) continue;
+        held = 1;
+        for (int j = -k; j <= k; j++)
+          if (model.reference[model.wrap(position + j)][c] == value) held = 0;
+        if (held) return t;
+      end
+      return -1;
+    endfunction
+
     // Mismatches at the first and last sample of the lo and hi words, triggers inside
-    // a search and inside the settling interval, tolerance exceeded by one sample,
-    // STATUS around a trigger, and a restart after CTRL.enable is cleared and set.
+    // a search and inside the settling interval, tolerance exceeded by one sample, on
+    // every toleranced channel at the edge of the slip window, STATUS around a
+    // trigger, and a restart after CTRL.enable is cleared and set.
     task automatic test_trigger();
       kerkrade_cmp_stimulus stream;
       int                   skews [4];
@@ -1166,7 +1236,10 @@ module kerkrade_cmp_tb;
       longint               t;
       longint               restart;
       longint               restart_trigger;
+      int                   edge_cases;
+      bit [31:0]            edge_channels;
       bring_up(256, int'(seed % 256), 50);
+      edge_channels = plant_edge_spans();
       load_golden(256);
       write_register(CTRL, 32'h1);
       stream = new_stream();
@@ -1224,14 +1297,15 @@ module kerkrade_cmp_tb;
         t += 1024;
       end
 
-      // settling triggers whose position crosses the wrap: the victim's old position
-      // is 1 with a winner of -SLIP, and L-1 with a winner of +SLIP
-      for (int i = 0; i < 2; i++) begin
+      // settling triggers near the wrap: the victim's old position is 1 with a winner
+      // of -SLIP and L-1 with +SLIP, which cross it, and L-17 with +SLIP, which stays
+      // below it
+      for (int i = 0; i < 3; i++) begin
         int     amount;
         int     wanted;
         longint victim;
         amount = (i == 0) ? -slip : slip;
-        wanted = (i == 0) ? 1 : model.length - 1;
+        wanted = (i == 0) ? 1 : (i == 1) ? model.length - 1 : model.length - 17;
         t += model.wrap(wanted - (t + 32 + model.start + stream.shift));
         stream.follow_to(t);
         stream.slip(amount);
@@ -1259,6 +1333,34 @@ module kerkrade_cmp_tb;
         trigger_at.push_back(victim);
         t = victim + 1024;
       end
+
+      // the lowest position of the slip window: the first sample of a word matches at
+      // -SLIP on every channel but one toleranced channel, whose whole span holds the
+      // other value, so no offset survives
+      edge_cases = 0;
+      for (int c = 12; c < 32; c++) begin
+        for (int value = 0; value < 2; value++) begin
+          longint    victim;
+          int        position;
+          bit [31:0] data;
+          victim = window_edge_victim(stream, t, c, value[0]);
+          if (victim < 0) begin
+            if (edge_channels[c]) fail($sformatf("no slip window edge case on channel %0d (stimulus)", c));
+            continue;
+          end
+          position = model.wrap(victim + model.start + stream.shift - slip);
+          stream.follow_to(victim);
+          data = model.reference[position];
+          data[c] = value[0];
+          stream.samples.push_back(data);
+          intend(OUTCOME_SEARCH_TRIGGER, victim, victim, 0);
+          trigger_at.push_back(victim);
+          edge_cases++;
+          t = victim + 640;
+        end
+      end
+      check(edge_cases >= 32, $sformatf("only %0d of 40 slip window edge cases found a golden span (stimulus)",
+                                        edge_cases));
 
       // restart on the marker after CTRL.enable is cleared and set again
       restart = ((t + 2048) / 1024 + 1) * 1024;
@@ -1311,10 +1413,14 @@ module kerkrade_cmp_tb;
     // attempt finds that lane empty, then the other three follow. Over 24 searches
     // the delay sweeps from 1 to 12 ns after the arrival of the lane word that ends
     // the window, once with the window ending in a lo word and once in a hi word,
-    // which puts a bubble in each of the five cycles after the window ends. A
-    // search ends with a mismatch on the last settling sample (trigger, no log
-    // entry) or on the first sample after settling (a search that triggers).
+    // which puts a bubble in each of the five cycles after the window ends. Another
+    // 16 searches delay the lane by one and a half words, so three attempts in a row
+    // are skipped, with the run of bubbles swept from 1 to 8 ns. A search ends with
+    // a mismatch on the last settling sample (trigger, no log entry) or on the first
+    // sample after settling (a search that triggers).
     task automatic test_settle();
+      localparam int SINGLE = 24;
+      localparam int SEARCHES = SINGLE + 16;
       kerkrade_cmp_stimulus stream;
       int                   skews [4];
       longint               starts [$];
@@ -1323,7 +1429,7 @@ module kerkrade_cmp_tb;
       load_golden(256);
       write_register(CTRL, 32'h1);
       stream = new_stream();
-      for (int e = 0; e < 24; e++) begin
+      for (int e = 0; e < SEARCHES; e++) begin
         longint t0;
         longint victim;
         int     amount;
@@ -1341,7 +1447,7 @@ module kerkrade_cmp_tb;
         starts.push_back(t0);
         victims.push_back(victim);
       end
-      stream.follow_to(1024 * 25 + 1200);
+      stream.follow_to(1024 * (SEARCHES + 1) + 1200);
       skews = '{0, 0, 0, 0};
       launch(stream, skews, 120, 1'b1);
       for (int lane = 0; lane < 4; lane++) lane_wander(lane, 14.0 * core_period, 100);
@@ -1349,18 +1455,22 @@ module kerkrade_cmp_tb;
         longint  word;
         realtime predicted;
         realtime at;
+        realtime delay;
+        int      skipped;
+        skipped = (e < SINGLE) ? 1 : 3;
+        delay = (e < SINGLE) ? 1.0 + e / 2 : 1.0 + (e - SINGLE) / 2;
         word = marker_index[segment][0] + ((starts[e] + 31) / 4) / 2;
         while (lane_sent(0) <= word - 8) @(negedge core_clk);
         predicted = lane_time(0, word - 8) + 16.0 * core_period;
-        at = predicted + (1.0 + e / 2) * core_period;
+        at = predicted + delay * core_period;
         if (at > $realtime) #(at - $realtime);
-        lane_step(e % 4, core_period);
+        lane_step(e % 4, skipped * core_period);
         #(20.0 * core_period);
-        for (int lane = 0; lane < 4; lane++) if (lane != e % 4) lane_step(lane, core_period);
+        for (int lane = 0; lane < 4; lane++) if (lane != e % 4) lane_step(lane, skipped * core_period);
         wait_triggers(e + 1);
         rearm_after(victims[e]);
       end
-      wait_sent(1024 * 25 + 600);
+      wait_sent(1024 * (SEARCHES + 1) + 600);
       close_segment_now();
       finish_checks(40);
     endtask
@@ -2047,13 +2157,15 @@ module kerkrade_cmp_tb;
   // Runs, one per plusargs entry:
   //   workload     sustained traffic at the nominal clocks, FIGURE samples_per_cycle,
   //                log ring wrap and an entry overwritten between its two reads
-  //   skew8        exit criterion: 8 words of skew, opposite wander, slow synchronizers
+  //   skew8        exit criterion: 8 words of skew, opposite wander, slow synchronizers,
+  //                also after lockstep restarts at each lane 3 pointer phase
   //   skew14       alignment error at 14 words of skew (the decisions moved the
   //                threshold from 9 words), recovery, marker error, sticky clear
   //   slips        +-1 and +-SLIP at each base mod 4, moves across the wrap, tie rules
   //   trigger      word-edge mismatches, triggers in a search and in settling,
-  //                tolerance limits, STATUS, restart after CTRL.enable
-  //   settle       a skipped read slot in each of the five settling words
+  //                tolerance limits, the slip window edge, STATUS, restart after
+  //                CTRL.enable
+  //   settle       a skipped read slot, and a run of three, in the five settling words
   //   ahb          registers, memories, ERROR cases, LENGTH refusal, log reads
   //   reset_core   core_rst_n alone, replay cases and each cycle of a transfer
   //   reset_ahb    hresetn alone, mid-traffic and in each cycle of a transfer
