@@ -64,7 +64,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all ci synth floorplan place cts route final ci-place place-report place-congestion outline clean-flow
+.PHONY: all ci place-check synth floorplan place cts route final ci-place place-report place-congestion outline clean-flow
 
 all: place
 
@@ -125,6 +125,11 @@ ci-place: floorplan
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp DONT_USE_CELLS='$(DONT_USE_BASE)' && \
 	  KCMP_ODB=$(RESULTS)/3_3_place_gp.odb \
 	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/ci_place_check.tcl) RUN_LOG_NAME_STEM=3_ci_place_check)
+
+# The placement check alone, on any database (the check tests feed it bad ones)
+place-check:
+	KCMP_ODB=$(abspath $(CHECK_ODB)) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/ci_place_check.tcl) RUN_LOG_NAME_STEM=3_place_check
 
 # Outline now, and at the synthesized cell area with scan flops
 outline:

@@ -78,6 +78,16 @@ expect_failure outline_no_synthesis_report "KCMP_SYNTH_STAT is not set or not re
 expect_failure outline_tight_limit "over 52.0%" \
   env KCMP_UTILIZATION_LIMIT=52 "$root/scripts/run_check" outline_check "$database"
 
+# Placement check: reference bank 0 turned to R0, its pins away from its channel
+turned="$work/bank_turned.odb"
+printf '%s\n' "read_db $database" \
+  "set bank [[ord::get_db_block] findInst u_ref_stream/u_bank0/u_macro]" \
+  "\$bank setPlacementStatus PLACED" "\$bank setOrient R0" "\$bank setPlacementStatus FIRM" \
+  "write_db $turned" >"$work/bank_turned.tcl"
+openroad -exit -no_init -threads 1 "$work/bank_turned.tcl" >"$work/bank_turned.log" 2>&1
+expect_failure place_bank_turned "bank 0 is R0, not MY" \
+  make -C "$root" --no-print-directory place-check CHECK_ODB="$turned"
+
 # Timing setup: a missing constraint file and a missing database
 expect_failure timing_missing_sdc "cannot read" \
   env KCMP_SDC_FILE="$work/missing.sdc" "$root/scripts/run_check" eb_read_report "$database"
