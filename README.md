@@ -13,6 +13,8 @@ Figures come from commit 40a8ba7 and later (runs r01 and r02 in `runs/`) and fro
 | throughput | 4 samples per core cycle | 4.000 | bench `test=workload`, signoff bench |
 | testbench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
 | 8-word lane skew realigned without loss | pass | pass | `test=skew8` |
+| RTL line and branch coverage | 90% | 98.6%, 98.2% | `signoff run --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants`; the two survivors change no port and are explained in the specification's verification plan |
 | trigger latency from the last mismatching word leaving deskew | 7 core cycles | 6 by design, held at 7 or less | RTL assertion, evaluated in every bench run |
 | resync decision to first compare result | 6 core cycles | 4 by design, held at 6 or less | RTL assertion, evaluated in every bench run |
 | core_clk setup slack at placement | -50 ps or better | +44.7 ps | r02 |
@@ -53,7 +55,7 @@ The project needs the tools of this machine's `chip` image: Yosys (with `read_sl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` on lock, design and bench, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: `signoff run` on lock, design, bench and mutants, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, and the own checks with their failure tests; about 30 minutes on this machine |
 | `make synth`, `make floorplan`, `make place` | the flow by stage; each stage reruns only when the content of its inputs changes |
 | `make outline` | the outline from the synthesized cell area |
 
