@@ -18,7 +18,7 @@ Area is standard-cell area without taps and fill.
      - overflow
      - DRC
      - cell area (um2)
-   * - :doc:`r01_first_synthesis`
+   * - ``r01_first_synthesis.rst``
      - 248b64e
      - synthesis, SLIP 8, 6 and 4
      - n/a
@@ -27,7 +27,7 @@ Area is standard-cell area without taps and fill.
      - n/a
      - n/a
      - 9,600 at SLIP 8, 8,089 at SLIP 4
-   * - :doc:`r02_placement`
+   * - ``r02_placement.rst``
      - 40a8ba7
      - detailed placement, SLIP 4
      - +44.7
@@ -36,3 +36,12 @@ Area is standard-cell area without taps and fill.
      - 0 (estimate)
      - not routed
      - 8,877
+   * - ``r03_clock_trees.rst``
+     - this commit's flow files, on the r02 placement
+     - global route (detailed route unfinished)
+     - -43.3 (after global route), +23.6 (after CTS)
+     - -278
+     - -53.3 (fast)
+     - 0
+     - not routed
+     - not reported

@@ -1,0 +1,34 @@
+# After the clock trees: SRAM clocks, SDC with the trees, repair at both corners
+if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
+source [file join $::env(KCMP_FLOW_DIR) cts_timing.tcl]
+
+# The trees as built, before any change here
+orfs_write_db [file join $::env(RESULTS_DIR) 4_1_cts_tree.odb]
+
+# Propagated clocks and port delays at the registers' mean arrival
+set ::clock_tree_built 1
+source $::env(KCMP_SDC_FILE)
+estimate_parasitics -placement
+
+source [file join $::env(KCMP_FLOW_DIR) cts_sram_clocks.tcl]
+
+# The port delays follow the final tree, SRAM branches included
+source $::env(KCMP_SDC_FILE)
+estimate_parasitics -placement
+
+# Setup first, then hold with a cap on its buffers (3% of the instances).
+# Hold misses from the scan input ports to the chain heads do not move with
+# inserted buffers: an uncapped repair fixed the rest with about 1,750
+# buffers and then went on adding one an iteration with no gain, and
+# -max_iterations does not bound the hold loop. Reaching the cap is an error
+# (RSZ-0060) that keeps the buffers inserted so far.
+repair_timing_helper -setup
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+  utl::warn FLW 953 "Hold repair stopped: $message"
+}
+detailed_placement
+optimize_mirroring
+utl::info FLW 951 "Placement violations after clock tree repair: [check_placement -verbose]"
+global_connect
+estimate_parasitics -placement
+kcmp_timing_summary 4_cts

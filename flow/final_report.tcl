@@ -1,0 +1,51 @@
+# After the final report: extracted slack per clock and corner, wire length
+# and router markers, gathered in KCMP_BUILD/kerkrade_cmp_routed_summary.txt
+# The stock report reads the SPEF for one corner. It is read here for each.
+if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
+source [file join $::env(KCMP_FLOW_DIR) cts_timing.tcl]
+
+set spef [file join $::env(RESULTS_DIR) 6_final.spef]
+if {[file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted ($spef, each corner)"
+} else {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate (no SPEF written)"
+}
+kcmp_timing_summary 6_final
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set wire_length 0.0
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
+    continue
+  }
+  set wire_length [expr {$wire_length + [$wire getLength] / double($dbu)}]
+}
+
+set markers "no report"
+set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {[file exists $drc_report]} {
+  set in [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $in]]
+  close $in
+}
+
+set summary [file join $::env(KCMP_BUILD) kerkrade_cmp_routed_summary.txt]
+set out [open $summary w]
+puts $out "Routed kerkrade_cmp, parasitics: $parasitics"
+puts $out [format "Signal and clock wire length: %.0f um, nets with pins but no wire: %d" $wire_length $unrouted]
+puts $out "Detailed-route markers left (5_route_drc.rpt): $markers"
+puts $out ""
+set in [open [file join $::env(REPORTS_DIR) 6_final_timing.txt]]
+puts $out [read $in]
+close $in
+close $out
+utl::info FLW 960 "Routed summary written to $summary"

@@ -1,0 +1,16 @@
+# Route stage: the clock tree stage's settings, then these
+KCMP_FLOW_DIR ?= $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(KCMP_FLOW_DIR)/cts.mk
+
+# Signals on M2 to M7 (config.mk). The platform routes clock nets from M4 up,
+# close to the M5 wiring that the trees were built for.
+export PRE_GLOBAL_ROUTE_TCL  = $(KCMP_FLOW_DIR)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(KCMP_FLOW_DIR)/route_report.tcl
+
+# Timing is repaired after the trees (cts_repair.tcl). The stock repair at
+# global route puts no cap on hold iterations, and an uncapped hold repair
+# ran away on the scan input ports after the trees.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# A first pass that ends with markers is still a result to read
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -26,12 +26,13 @@ Figures come from commit 40a8ba7 and later (runs r01 and r02 in `runs/`) and fro
 | utilization over the L at RTL freeze | 53% | 52.95% (RTL not frozen) | `scripts/run_check outline_check` |
 | placed standard cells | about 48,000 (estimate) | 57,255 plus 6,598 taps | r02 |
 | no control output unknown after reset | pass | pass | `scripts/four_state_check` |
-| core_clk skew and insertion delay | 80 ps, 350 ps | open: no clock tree yet | `scripts/run_check clock_report` |
-| rx_clk skew and insertion delay | 80 ps, 350 ps | open: no clock tree yet | `scripts/run_check clock_report` |
+| core_clk skew and insertion delay | 80 ps, 350 ps | 145.5 ps, 348 ps after the first clock tree (not met) | r03, `scripts/run_check clock_report` |
+| rx_clk skew and insertion delay | 80 ps, 350 ps | 26 to 30 ps, 216 to 240 ps after the first clock tree | r03, `scripts/run_check clock_report` |
+| core_clk setup and hold after global route | 0 or better | -43.3 ps setup, -53.3 ps hold (fast) (not met) | r03 |
 | static IR drop per rail | 3% | open: not run | signoff ir |
 | sign-off in `func` and `shift` | SIGNOFF PASS | open: not run | `signoff run` |
 
-What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4; the testbench with twelve runs, all passing; constraints for both modes, which pass sign-off's sdc, constrained and exceptions checks in `--early`; the flow through placement on the designed L floorplan with the power grid, pins and scan flops. What is open: scan stitching, clock trees, routing, GDS, the whole sign-off run, the hand-off views, and RTL freeze (see `signoff/pending`).
+What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4; the testbench with twelve runs, all passing; constraints for both modes, which pass sign-off's sdc, constrained and exceptions checks in `--early`; the flow through placement on the designed L floorplan with the power grid, pins and scan flops. What is open: the clock trees miss their skew targets and timing after global route misses setup by 43 ps and hold by 53 ps (r03); detailed routing, GDS, the whole sign-off run, the hand-off views and RTL freeze have not been reached (see `signoff/pending`). Scan chains are stitched in the clock tree stage and the shift check passes on the stitched placed database.
 
 ## Layout of the repository
 
