@@ -95,9 +95,9 @@ the hold-buffer cap once the skew is down. The eight banks' own spine in the
 strip above the bank row is not built yet; the banks are balanced through
 the register tree instead, within 31 ps.
 
-Detailed routing was still in its first iteration (10,208 markers at 60%,
-normal for that iteration) when this record was written, so there is no
-final database, GDS, DRC count or sign-off run from it. The run also started
+Detailed routing was stopped in its first iteration, at 60% with 10,208
+markers (normal for that iteration) and 22 GB after 26 minutes, so there is
+no final database, GDS, DRC count or sign-off run from this pass. The run also started
 from a placement made before the last RTL edit (``cmp_ref_stream``'s setup
 state written as if/else, with no change of function), so the next pass
 starts again from synthesis with ``make synth floorplan place cts route
