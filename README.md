@@ -6,7 +6,7 @@ Kerkrade-CMP is the compare-to-reference trigger of a 32-channel, 4 GS/s logic a
 
 ## Targets and results
 
-Figures come from commit 40a8ba7 and later (runs r01 and r02 in `runs/`) and from the own checks on its placed database. The block is **not signed off**: no routed database exists yet, so no whole `signoff` run has been made. Placement figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, with ideal clocks and placement parasitics; the SRAM views are typical-only, so every figure that rests on them is an estimate.
+Placement figures come from the flow at commit 40a8ba7 (runs r01 and r02 in `runs/`) and the own checks on its placed database; clock tree and global route figures come from the stages committed in ee535f3, run on that placement (r03); bench, coverage and mutant figures come from commit 025e53f. The block is **not signed off**: detailed routing has not finished, so no whole `signoff` run has been made. Placement figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, with ideal clocks and placement parasitics; the SRAM views are typical-only, so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
