@@ -43,7 +43,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/synth.mk scripts
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/restore_sdc.tcl
 PLACE_INPUTS     = flow/place.mk flow/mux_channels.tcl flow/place_repair.tcl flow/scan_enable_tree.tcl
-CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/cts_sram_clocks.tcl flow/cts_repair.tcl \
+CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_sram_clocks.tcl flow/cts_repair.tcl \
                    flow/cts_timing.tcl $(wildcard flow/scan_stitch.tcl)
 ROUTE_INPUTS     = flow/route.mk flow/route_global.tcl flow/route_report.tcl
 FINAL_INPUTS     = flow/final.mk flow/final_layer_rc.tcl flow/final_report.tcl scripts/layout_image.tcl
@@ -64,7 +64,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all ci place-check synth floorplan place cts route final ci-place place-report place-congestion outline clean-flow
+.PHONY: all ci signoff own-checks place-check synth floorplan place cts route final ci-place place-report place-congestion outline clean-flow
 
 all: place
 
@@ -101,6 +101,28 @@ final: route
 	  $(call orfs_stage,final) do-gds && \
 	  KCMP_ODB=$(RESULTS)/6_final.odb KCMP_IMAGE=$(WORK)/kerkrade_cmp_routed.png \
 	  $(call orfs_stage,final) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=6_final_image > /dev/null)
+
+# The whole sign-off run on the final layout, then the project's own checks
+# with the parasitics that sign-off extracted
+SIGNOFF_CONFIG ?= signoff/kerkrade_cmp.toml
+SIGNOFF_OUT    ?= build/signoff/kerkrade_cmp
+SIGNOFF_JOBS   ?= 8
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
+	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+OWN_ODB ?= $(RESULTS)/6_final.odb
+own-checks:
+	@status=0; \
+	export KCMP_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow.spef; \
+	export KCMP_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast.spef; \
+	for check in clock_report gray_report eb_read_report slvt_share outline_check; do \
+	  scripts/run_check $$check $(OWN_ODB) || status=1; \
+	done; \
+	KCMP_SDC_FILE=$(abspath constraints/kerkrade_cmp_shift.sdc) scripts/run_check clock_report $(OWN_ODB) || status=1; \
+	$(PYTHON_EXE) scripts/scan_shift_check.py --odb $(OWN_ODB) --chains $(REPORTS)/scan_chains.txt || status=1; \
+	scripts/four_state_check || status=1; \
+	echo "own checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; exit $$status
 
 place-report:
 	KCMP_ODB=$(RESULTS)/3_place.odb KCMP_REPORT=$(REPORTS)/place_timing.txt \

@@ -1,4 +1,5 @@
-# After the clock trees: SRAM clocks, SDC with the trees, repair at both corners
+# After the clock trees: gated branches, SRAM clocks, SDC with the trees,
+# repair at both corners
 if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
 source [file join $::env(KCMP_FLOW_DIR) cts_timing.tcl]
 
@@ -10,6 +11,7 @@ set ::clock_tree_built 1
 source $::env(KCMP_SDC_FILE)
 estimate_parasitics -placement
 
+source [file join $::env(KCMP_FLOW_DIR) cts_balance.tcl]
 source [file join $::env(KCMP_FLOW_DIR) cts_sram_clocks.tcl]
 
 # The port delays follow the final tree, SRAM branches included

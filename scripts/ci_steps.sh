@@ -42,7 +42,7 @@ finish() {
   pids=()
 }
 
-start function signoff run "$config" --only lock,design,bench,mutants -j 4 --out build/ci/function
+start function signoff run "$config" --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
 start place make ci-place NUM_CORES=8
 finish
 
