@@ -2,9 +2,14 @@
 include = "signoff/kerkrade_cmp.limits.toml"
 design = "design.json"
 
+# The database is the final one unless a run names another stage
+# (-D stage=4_cts for the logic checks ahead of routing).
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/kerkrade_cmp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kerkrade_cmp/base/6_final.odb"
+odb = "build/flow/results/asap7/kerkrade_cmp/base/$stage.odb"
 gds = "build/flow/results/asap7/kerkrade_cmp/base/6_final.gds"
 
 # Modes
