@@ -872,6 +872,38 @@ scan insertion, ``A_cells``, and then fixed:
 The arm always keeps the bank row and the strip, and the notch keeps half the
 width.
 
+Outline at RTL freeze
+---------------------
+
+The frozen RTL synthesizes to 8,098.6 um2 of standard cells with 12,660 flops,
+and their scan twins add 922.9 um2, so ``A_cells`` is 9,021.5 um2 and
+``A_L`` is 42,196.3 um2 (``make outline``). That is under ``135*W``, so rule 2
+applies and the outline is unchanged from the one built since placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - width ``W`` and height ``H``
+     - 314.604 um by 177.120 um
+   * - arm height
+     - 91.260 um
+   * - notch
+     - 157.302 um by 85.860 um
+   * - die, bounding box (``die_area_um2``)
+     - 55,722.7 um2
+   * - die, the L
+     - 42,216.7 um2
+   * - core, bounding box (0.54 um margin)
+     - 55,192.8 um2
+   * - core, the L
+     - 41,686.8 um2
+
+``W`` is rounded up to the site grid and ``H`` to the row grid, so the L is
+0.05% larger than ``A_L`` and utilization over the L at the synthesized area is
+53.0%. Cells that the clock trees and repair add come on top of this.
+
 Pins
 ----
 

@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
 }
 set ungated [lmap pin [dict keys $registers] {expr {[dict exists $gated $pin] ? [continue] : $pin}}]
 set target [branch_mean $ungated]
-utl::info FLW 960 [format "%s: %d gates over %d registers, %d ungated registers, ungated mean %.1f ps" \
+utl::info FLW 970 [format "%s: %d gates over %d registers, %d ungated registers, ungated mean %.1f ps" \
   $balance_clock [dict size $gates] [dict size $gated] [llength $ungated] $target]
 
 proc arrival_spread {pins} {
@@ -122,7 +122,7 @@ proc arrival_spread {pins} {
   return [list [lindex $values 0] [lindex $values end] [balance_mean $values]]
 }
 lassign [arrival_spread [dict keys $registers]] low high mean
-utl::info FLW 961 [format "%s registers before balancing: %.1f to %.1f ps, mean %.1f ps" $balance_clock $low $high $mean]
+utl::info FLW 971 [format "%s registers before balancing: %.1f to %.1f ps, mean %.1f ps" $balance_clock $low $high $mean]
 
 # Delay chains at the early gates
 set chains {}
@@ -165,7 +165,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   }
   if {[llength $gains]} { set buffer_delay [balance_mean $gains] }
   lassign [arrival_spread [dict keys $registers]] low high mean
-  utl::info FLW 962 [format "Gate balancing round %d: %d buffers, %.1f ps a buffer, registers %.1f to %.1f ps, mean %.1f ps" \
+  utl::info FLW 972 [format "Gate balancing round %d: %d buffers, %.1f ps a buffer, registers %.1f to %.1f ps, mean %.1f ps" \
     $round $added $buffer_delay $low $high $mean]
   if {!$added} break
 }
@@ -220,11 +220,11 @@ dict for {leaf pins} $leaves {
   estimate_parasitics -placement
   sta::worst_slack -max
   if {[lindex $best 1] ne $original} { incr moved }
-  utl::info FLW 963 [format "Leaf %s: %+.1f ps from the ungated mean, now %+.1f ps on %s" \
+  utl::info FLW 973 [format "Leaf %s: %+.1f ps from the ungated mean, now %+.1f ps on %s" \
     $leaf $late [expr {[branch_mean $pins] - $target}] [[lindex $best 1] getName]]
 }
 
 sta::worst_slack -max
 lassign [arrival_spread [dict keys $registers]] low high mean
-utl::info FLW 964 [format "%s registers after balancing: %.1f to %.1f ps (skew %.1f ps), mean %.1f ps, %d balance buffers, %d leaves moved" \
+utl::info FLW 974 [format "%s registers after balancing: %.1f to %.1f ps (skew %.1f ps), mean %.1f ps, %d balance buffers, %d leaves moved" \
   $balance_clock $low $high [expr {$high - $low}] $mean $counter $moved]

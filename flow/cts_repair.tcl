@@ -18,14 +18,15 @@ source [file join $::env(KCMP_FLOW_DIR) cts_sram_clocks.tcl]
 source $::env(KCMP_SDC_FILE)
 estimate_parasitics -placement
 
-# Setup first, then hold with a cap on its buffers (3% of the instances).
-# Hold misses from the scan input ports to the chain heads do not move with
-# inserted buffers: an uncapped repair fixed the rest with about 1,750
-# buffers and then went on adding one an iteration with no gain, and
-# -max_iterations does not bound the hold loop. Reaching the cap is an error
-# (RSZ-0060) that keeps the buffers inserted so far.
+# Setup first, then hold to 10 ps with a cap on its buffers (3% of the
+# instances). The placement stage's 20 ps hold margin is not taken here:
+# global route repairs hold again with its own parasitics. Hold misses from
+# the scan input ports to the chain heads need a few buffers each, and
+# -max_iterations does not bound the hold loop, so the cap stops it.
+# Reaching the cap is an error (RSZ-0060) that keeps the buffers inserted
+# so far.
 repair_timing_helper -setup
-if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} message]} {
   utl::warn FLW 953 "Hold repair stopped: $message"
 }
 detailed_placement

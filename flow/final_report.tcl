@@ -48,4 +48,4 @@ set in [open [file join $::env(REPORTS_DIR) 6_final_timing.txt]]
 puts $out [read $in]
 close $in
 close $out
-utl::info FLW 960 "Routed summary written to $summary"
+utl::info FLW 980 "Routed summary written to $summary"

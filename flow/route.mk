@@ -7,9 +7,9 @@ include $(KCMP_FLOW_DIR)/cts.mk
 export PRE_GLOBAL_ROUTE_TCL  = $(KCMP_FLOW_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KCMP_FLOW_DIR)/route_report.tcl
 
-# Timing is repaired after the trees (cts_repair.tcl). The stock repair at
-# global route puts no cap on hold iterations, and an uncapped hold repair
-# ran away on the scan input ports after the trees.
+# The stock repair at global route takes the placement's hold margin with no
+# cap on buffers, and an uncapped hold repair ran away on the scan input ports
+# after the trees. route_report.tcl repairs there instead, with a cap.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # A first pass that ends with markers is still a result to read

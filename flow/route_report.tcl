@@ -1,5 +1,24 @@
-# After global routing and its repair: slack per clock and corner
+# After global routing: repair with global-route parasitics, then slack per
+# clock and corner
 if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
 source [file join $::env(KCMP_FLOW_DIR) cts_timing.tcl]
+estimate_parasitics -global_routing
+kcmp_timing_summary 5_1_grt_unrepaired
+
+# Repair
+# The stock repair at this stage is skipped (route.mk) because it takes the
+# placement's 20 ps hold margin and no cap. Here hold is repaired to 5 ps,
+# which leaves room for the difference between global-route and extracted
+# parasitics, with at most 2% more buffers; reaching the cap is an error
+# (RSZ-0060) that keeps what was inserted.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose} message]} {
+  utl::warn FLW 981 "Hold repair at global route stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair.rpt]
+utl::info FLW 982 "Placement violations after global route repair: [check_placement -verbose]"
+
 estimate_parasitics -global_routing
 kcmp_timing_summary 5_1_grt

@@ -21,7 +21,7 @@ proc scan_clock_root {net} {
     if {[regexp {^(BUF|HB)} $master]} {
       return [scan_clock_root [[$inst findITerm A] getNet]]
     }
-    utl::error FLW 930 "Clock net [$net getName] is driven by $master [$inst getName]"
+    utl::error FLW 929 "Clock net [$net getName] is driven by $master [$inst getName]"
   }
   utl::error FLW 931 "Clock net [$net getName] has no driver"
 }
