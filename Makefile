@@ -45,7 +45,8 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pi
 PLACE_INPUTS     = flow/place.mk flow/mux_channels.tcl flow/place_repair.tcl flow/scan_enable_tree.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_sram_clocks.tcl flow/cts_repair.tcl \
                    flow/cts_timing.tcl $(wildcard flow/scan_stitch.tcl)
-ROUTE_INPUTS     = flow/route.mk flow/route_global.tcl flow/route_report.tcl
+ROUTE_INPUTS     = flow/route.mk flow/route_global.tcl flow/route_report.tcl flow/scan_in_delay.tcl
+ECO_INPUTS       = flow/eco.tcl flow/cts_timing.tcl
 FINAL_INPUTS     = flow/final.mk flow/final_layer_rc.tcl flow/final_report.tcl scripts/layout_image.tcl
 
 # run_stage NAME, UPSTREAM, INPUTS, SETTINGS, COMMAND
@@ -64,7 +65,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all ci signoff own-checks place-check synth floorplan place cts route final ci-place place-report place-congestion outline clean-flow
+.PHONY: all ci signoff own-checks place-check synth floorplan place cts route eco final ci-place place-report place-congestion outline clean-flow
 
 all: place
 
@@ -91,11 +92,17 @@ cts: place
 route: cts
 	$(call run_stage,route,cts,$(ROUTE_INPUTS),$(DONT_USE_BASE),\
 	  rm -f $(RESULTS)/5_* && \
-	  $(call orfs_stage,route) do-route)
+	  $(call orfs_stage,route) do-route && \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_unrepaired.odb)
+
+# Post-route timing ECO on the routed database (flow/eco.tcl)
+eco: route
+	$(call run_stage,eco,route,$(ECO_INPUTS),$(DONT_USE_BASE),\
+	  $(call orfs_stage,route) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # Fill, final report, GDS and a picture of the routed layout
-final: route
-	$(call run_stage,final,route,$(FINAL_INPUTS),$(DONT_USE_BASE),\
+final: eco
+	$(call run_stage,final,eco,$(FINAL_INPUTS),$(DONT_USE_BASE),\
 	  rm -f $(RESULTS)/6_* && \
 	  $(call orfs_stage,final) do-finish && \
 	  $(call orfs_stage,final) do-gds && \

@@ -10,9 +10,13 @@ kcmp_timing_summary 5_1_grt_unrepaired
 # placement's 20 ps hold margin and no cap. Here hold is repaired to 5 ps,
 # which leaves room for the difference between global-route and extracted
 # parasitics, with at most 2% more buffers; reaching the cap is an error
-# (RSZ-0060) that keeps what was inserted.
+# (RSZ-0060) that keeps what was inserted. The hold repair cannot lengthen
+# the paths from the scan input ports to the chain heads past its first
+# buffer (RSZ-0064, one buffer an iteration with no gain until the cap), so
+# scan_in_delay.tcl gives those paths their delay first.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+source [file join $::env(KCMP_FLOW_DIR) scan_in_delay.tcl]
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose} message]} {
   utl::warn FLW 981 "Hold repair at global route stopped: $message"
 }

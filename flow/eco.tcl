@@ -1,0 +1,89 @@
+# Post-route timing ECO on the routed database
+# Setup and hold are repaired with extracted parasitics at both corners. Only
+# new and resized cells move; their nets lose their wires and are routed
+# again, incrementally in global routing and then in detailed routing.
+# Reads 5_route_unrepaired.odb, the route stage's copy of its result, and
+# writes 5_route.odb, which the final stage reads.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_unrepaired.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(KCMP_SDC_FILE)
+source [file join $::env(KCMP_FLOW_DIR) cts_timing.tcl]
+set block [ord::get_db_block]
+
+# Extracted parasitics
+proc extract_both_corners {stem} {
+  set spef [file join $::env(RESULTS_DIR) $stem.spef]
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+extract_both_corners 5_eco_before
+kcmp_timing_summary 5_eco_before
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Hold to 3 ps: the parasitics are the final ones. The cap of 1% more
+# buffers keeps the reroute small.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 1 -verbose} message]} {
+  utl::warn FLW 990 "Hold repair in the ECO stopped: $message"
+}
+
+# Legalize only new and resized cells
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of changed cells lose their wires
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 991 "ECO: [llength $changed] new or changed cells, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] \
+  -droute_end_iter 30 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+utl::info FLW 992 "Placement violations after the ECO: [check_placement -verbose]"
+
+extract_both_corners 5_eco_after
+kcmp_timing_summary 5_eco_after
+orfs_write_db [file join $::env(RESULTS_DIR) 5_route.odb]
