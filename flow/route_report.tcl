@@ -14,9 +14,17 @@ kcmp_timing_summary 5_1_grt_unrepaired
 # the paths from the scan input ports to the chain heads past its first
 # buffer (RSZ-0064, one buffer an iteration with no gain until the cap), so
 # scan_in_delay.tcl gives those paths their delay first.
+# Scan input delay first, routed on its own, so that the repair starts
+# from global-route parasitics on every net.
+global_route -start_incremental
+set ::scan_in_parasitics -placement
+source [file join $::env(KCMP_FLOW_DIR) scan_in_delay.tcl]
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_scan_in.rpt]
+estimate_parasitics -global_routing
+
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-source [file join $::env(KCMP_FLOW_DIR) scan_in_delay.tcl]
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose} message]} {
   utl::warn FLW 981 "Hold repair at global route stopped: $message"
 }
