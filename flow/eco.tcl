@@ -27,6 +27,25 @@ proc extract_both_corners {stem} {
 extract_both_corners 5_eco_before
 kcmp_timing_summary 5_eco_before
 
+proc eco_worst {delay corner} {
+  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
+  if {![llength $paths]} { return 0.0 }
+  return [get_property [lindex $paths 0] slack]
+}
+set misses {}
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set worst [eco_worst $delay $corner]
+    if {$worst < 0} { lappend misses [format "%s %s %.1f ps" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst] }
+  }
+}
+if {![llength $misses]} {
+  utl::info FLW 993 "ECO: no setup or hold miss at either corner, the routed database is kept as it is"
+  orfs_write_db [file join $::env(RESULTS_DIR) 5_route.odb]
+  exit
+}
+utl::info FLW 994 "ECO: repairing [join $misses {, }]"
+
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]

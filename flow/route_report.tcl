@@ -31,6 +31,8 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose} m
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair.rpt]
 utl::info FLW 982 "Placement violations after global route repair: [check_placement -verbose]"
+# Supply pins of the cells added here
+global_connect
 
 estimate_parasitics -global_routing
 kcmp_timing_summary 5_1_grt

@@ -37,7 +37,7 @@ Area is standard-cell area without taps and fill.
      - not routed
      - 8,877
    * - ``r03_clock_trees.rst``
-     - this commit's flow files, on the r02 placement
+     - ee535f3, on the r02 placement
      - global route (detailed route unfinished)
      - -43.3 (after global route), +23.6 (after CTS)
      - -278
@@ -45,3 +45,12 @@ Area is standard-cell area without taps and fill.
      - 0
      - not routed
      - not reported
+   * - ``r04_first_full_pass.rst``
+     - b365bb5 (placement), a92ccb8 (clock trees), ae55f99 (route)
+     - detailed route, stopped in its second iteration
+     - +14.6 (global route, repaired), +9.1 (after CTS), +49.6 (placement)
+     - 0
+     - -4.8 (fast, global route)
+     - 0
+     - 26,080 markers after the first routing iteration
+     - 9,598 (global route)

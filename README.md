@@ -2,37 +2,45 @@
 
 Kerkrade-CMP is the compare-to-reference trigger of a 32-channel, 4 GS/s logic analyzer. It takes four 500 MHz sampler lanes, aligns them on their markers, and compares every sample with a golden acquisition held in eight on-chip reference banks, allowing a channel mask, up to two samples of edge tolerance and a slip window of ±`SLIP` samples. When the stream leaves the reference, it raises `trig_pulse` with the reference position and a 48-bit timestamp, and logs each search in a 256-entry event log. It is one flat ASAP7 block, `kerkrade_cmp`, with eleven SRAM macros, closed at a 1.0 GHz core clock with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Placed layout at commit 40a8ba7: the L outline with the eight reference banks in the east arm and the lane pins at the notch's inner corner](runs/images/placed.png)
+![Global-routed layout of run r04: the L outline with the eight reference banks in the east arm and the lane pins at the notch's inner corner](runs/images/r04_global_routed.png)
 
 ## Targets and results
 
-Placement figures come from the flow at commit 40a8ba7 (runs r01 and r02 in `runs/`) and the own checks on its placed database; clock tree and global route figures come from the stages committed in ee535f3, run on that placement (r03); bench, coverage and mutant figures come from commit 025e53f. The block is **not signed off**: detailed routing has not finished, so no whole `signoff` run has been made. Placement figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the SDC's uncertainty, with ideal clocks and placement parasitics; the SRAM views are typical-only, so every figure that rests on them is an estimate.
+The block is **not signed off**. The first full pass (run r04 in `runs/`) reached detailed routing and was stopped in its second routing iteration, so there is no final database, GDS or whole `signoff` run yet. Placement, clock tree and global route figures below come from r04: placement with the flow files of commit b365bb5, the clock tree stage of a92ccb8 and the route stage of ae55f99, all on the frozen RTL. Bench, coverage and mutant figures come from the function group of `make ci` at commit a92ccb8. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the SDC's uncertainty, from the flow's own parasitics (placement or global route estimates); the SRAM views are typical-only, so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput | 4 samples per core cycle | 4.000 | bench `test=workload`, signoff bench |
 | testbench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
 | 8-word lane skew realigned without loss | pass | pass | `test=skew8` |
-| RTL line and branch coverage | 90% | 98.6%, 98.2% | `signoff run --only coverage` |
+| RTL line and branch coverage | 90% | 98.6%, 98.2% | `signoff run --only coverage`, in `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants`; the two survivors change no port and are explained in the specification's verification plan |
 | trigger latency from the last mismatching word leaving deskew | 7 core cycles | 6 by design, held at 7 or less | RTL assertion, evaluated in every bench run |
 | resync decision to first compare result | 6 core cycles | 4 by design, held at 6 or less | RTL assertion, evaluated in every bench run |
-| core_clk setup slack at placement | -50 ps or better | +44.7 ps | r02 |
-| rx_clk and hclk setup slack at placement | 0 or better | +997 ps, +1701 ps | r02 |
-| Gray pointer bit-to-bit spread | 200 ps | 21.7 ps (slow), ideal clocks | `scripts/run_check gray_report` |
-| Gray pointer source to synchronizer | 800 ps | 120.4 ps (slow) | `scripts/run_check gray_report` |
-| elastic-buffer read paths | 900 ps | 235.5 ps (slow) | `scripts/run_check eb_read_report` |
-| SLVT share of cells | 28% | 22.4% | `scripts/run_check slvt_share` |
-| utilization over the L at RTL freeze | 53% | 52.95% (RTL not frozen) | `scripts/run_check outline_check` |
-| placed standard cells | about 48,000 (estimate) | 57,255 plus 6,598 taps | r02 |
+| core_clk setup slack at placement | -50 ps or better | +49.6 ps | r04 |
+| core_clk setup and hold after global route and its repair | 0 or better | +14.6 ps setup, -4.8 ps hold (11 endpoints) (hold not met) | r04 |
+| rx_clk and hclk setup and hold after global route | 0 or better | setup +838 ps or more, hold -0.2 ps worst (rx_clk2, 1 endpoint) (not met) | r04 |
+| core_clk skew and insertion delay | 80 ps, 350 ps | 84.8 ps, 385.4 ps register mean with global-route parasitics (slow); 47.3 ps and 365.7 ps after the tree in the flow's M5 wire model; no extracted figure yet (not met) | r04 |
+| rx_clk skew and insertion delay | 80 ps, 350 ps | 23.6 to 30.5 ps, 220 to 239 ps (latest register) after the tree, placement parasitics (slow); not yet measured on a routed tree | r04, `scripts/run_check clock_report` |
+| Gray pointer bit-to-bit spread | 200 ps | 21.7 ps (slow), ideal clocks | `scripts/run_check gray_report` on the r02 placement |
+| Gray pointer source to synchronizer | 800 ps | 120.4 ps (slow) | `scripts/run_check gray_report` on the r02 placement |
+| elastic-buffer read paths | 900 ps | 235.5 ps (slow) | `scripts/run_check eb_read_report` on the r02 placement |
+| SLVT share of cells | 28% | 22.3% | r04 placement report |
+| utilization over the L at RTL freeze | 53% | 53.0% at the synthesized area, 52.7% placed | `make outline`, r04 placement report |
+| placed standard cells | about 48,000 (estimate) | 57,340 plus 6,598 taps | r04 placement report |
 | no control output unknown after reset | pass | pass | `scripts/four_state_check` |
-| core_clk skew and insertion delay | 80 ps, 350 ps | 145.5 ps, 348 ps after the first clock tree (not met) | r03, `scripts/run_check clock_report` |
-| rx_clk skew and insertion delay | 80 ps, 350 ps | 26 to 30 ps, 216 to 240 ps after the first clock tree | r03, `scripts/run_check clock_report` |
-| core_clk setup and hold after global route | 0 or better | -43.3 ps setup, -53.3 ps hold (fast) (not met) | r03 |
+| scan chains shift in shift mode | all ten | 10 of 10 on the clock tree database | `scripts/scan_shift_check.py`, r04 |
+| detailed routing | no marker | not finished: 26,080 markers after the first iteration, stopped in the second | r04 |
 | static IR drop per rail | 3% | open: not run | signoff ir |
-| sign-off in `func` and `shift` | SIGNOFF PASS | open: not run | `signoff run` |
+| sign-off in `func` and `shift` | SIGNOFF PASS | open: not run as a whole; the logic checks (structure, equiv, rtl, gatesim, crossings) pass on the clock tree database and placement and macros on the global-route database | `signoff run`, r04 |
 
-What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4; the testbench with twelve runs, all passing; constraints for both modes, which pass sign-off's sdc, constrained and exceptions checks in `--early`; the flow through placement on the designed L floorplan with the power grid, pins and scan flops. What is open: the clock trees miss their skew targets and timing after global route misses setup by 43 ps and hold by 53 ps (r03); detailed routing, GDS, the whole sign-off run, the hand-off views and RTL freeze have not been reached (see `signoff/pending`). Scan chains are stitched in the clock tree stage and the shift check passes on the stitched placed database.
+What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4, now frozen; the testbench with twelve runs, all passing, and coverage in CI; constraints for both modes, which pass sign-off's sdc, constrained and exceptions checks in `--early`; the flow through global route on the designed L floorplan with the power grid, pins, scan chains, balanced clock trees and repaired timing. What is open: detailed routing, which runs too slowly at the present placement density (r04 gives the cause and the fix), and with it the final database, GDS, the post-route ECO stage (written, not yet run), the whole sign-off run in both modes, the own checks on a routed database and the hand-off views (see `signoff/pending`). The core_clk tree misses its targets at global route, by 4.8 ps of skew and 35.4 ps of insertion delay.
+
+## RTL freeze
+
+The RTL is frozen at commit cd73df0, the last commit that changed `rtl/`. From here on an RTL change needs a reason from a report, a review or a failing test. The outline recomputed from the frozen design's synthesized area with scan (9,021.5 um2 of cells, 13,342.6 um2 of macros, 53% over the L) is the one the flow has used since placement: 314.604 um by 177.120 um with a notch of 157.302 um by 85.860 um, a die bounding box (`die_area_um2`) of 55,722.7 um2, a die L of 42,216.7 um2, and a core of 55,192.8 um2 as a box or 41,686.8 um2 as the L (the specification's floorplan section gives the rule and the table).
+
+Flat timing across a hierarchy does not apply: the block is one flat level with no hardened partition, so `signoff`'s timing is already flat.
 
 ## Layout of the repository
 
@@ -56,8 +64,9 @@ The project needs the tools of this machine's `chip` image: Yosys (with `read_sl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` on lock, design, bench and mutants, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, and the own checks with their failure tests; about 30 minutes on this machine |
-| `make synth`, `make floorplan`, `make place` | the flow by stage; each stage reruns only when the content of its inputs changes |
+| `make ci` | the test command: `signoff run` on lock, design, bench, mutants and coverage, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, and the own checks with their failure tests; about 30 minutes on this machine |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow by stage, to the final database and GDS; each stage reruns only when the content of its inputs changes |
+| `make signoff` | the flow to GDS, then the whole `signoff run` in both modes and the own checks on the final database (`make own-checks` runs the own checks alone) |
 | `make outline` | the outline from the synthesized cell area |
 
 `build/` holds every result and is never committed.
