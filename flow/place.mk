@@ -1,5 +1,9 @@
 # Placement
-export PLACE_DENSITY      = 0.62
+# The logic needs about a third of the core outside the macros. At 0.62 it
+# sat in a dense block that the trees and hold buffers took to 0.80 in
+# places, and detailed routing crawled on M2 (r04). At 0.45 the densest
+# 10 um bin is at 0.50 after placement.
+export PLACE_DENSITY      = 0.45
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN  = 20

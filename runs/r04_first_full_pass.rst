@@ -151,11 +151,53 @@ markers are.
 
 Fix for the next pass. Place at a lower density, so that the logic uses the
 room the L gives it (its cells need about a third of the core outside the
-macros), and reserve more of M2 in global routing so that the router moves
-wires up to M3 to M7, which are barely used; judge both at global route by
-the local density, the M2 share and the first routing iteration's time and
-markers. A placement at ``PLACE_DENSITY`` 0.45 was started for that
-comparison; its figures are in the table below where it finished.
+macros), and keep more of M2 and M3 back in global routing so that the
+router moves wires up to M4 and above, which are lightly used
+(``flow/place.mk`` and ``flow/route_global.tcl``). Both were tried on a
+placement of their own, through placement and a global-route estimate only,
+in a separate build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r04 placement, density 0.62
+     - density 0.45
+     - density 0.45, M2 0.6 and M3 0.4 kept back
+   * - core_clk setup WNS at placement (ideal clocks)
+     - +49.6 ps
+     - +43.7 ps
+     - (same placement)
+   * - endpoints under 100 ps of slack
+     - 189
+     - 9
+     - (same placement)
+   * - placed standard cells
+     - 57,340
+     - 57,766
+     - (same placement)
+   * - densest 10 um bin, and the bin a fifth of the way down
+     - 0.66, 0.61
+     - 0.50, 0.45
+     - (same placement)
+   * - M2 demand in the global-route estimate
+     - 194,509 (27.1%)
+     - 240,783 (33.5%)
+     - 150,186 (42.5% of the smaller supply)
+   * - M4 and M5 demand
+     - 145,054 and 32,942
+     - 142,111 and 33,250
+     - 209,996 and 58,847
+   * - wire length, overflow
+     - 522,999 um, 0
+     - 565,999 um, 0
+     - 571,647 um, 0
+
+Spreading the cells alone puts more wire on M2, since the nets get longer;
+the layer adjustment then moves about 90,000 tracks' worth of it up. Whether
+detailed routing gets fast enough is only known once it runs, so both are
+judged again at the next pass's first routing iteration (time and markers),
+against the 52 minutes and 26,080 markers of this one.
 
 Sign-off checks run on this pass
 --------------------------------
