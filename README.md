@@ -34,7 +34,7 @@ The block is **not signed off**. The first full pass (run r04 in `runs/`) reache
 | static IR drop per rail | 3% | open: not run | signoff ir |
 | sign-off in `func` and `shift` | SIGNOFF PASS | open: not run as a whole; the logic checks (structure, equiv, rtl, gatesim, crossings) pass on the clock tree database and placement and macros on the global-route database | `signoff run`, r04 |
 
-What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4, now frozen; the testbench with twelve runs, all passing, and coverage in CI; constraints for both modes, which pass sign-off's sdc, constrained and exceptions checks in `--early`; the flow through global route on the designed L floorplan with the power grid, pins, scan chains, balanced clock trees and repaired timing. What is open: detailed routing, which runs too slowly at the present placement density (r04 gives the cause and the fix), and with it the final database, GDS, the post-route ECO stage (written, not yet run), the whole sign-off run in both modes, the own checks on a routed database and the hand-off views (see `signoff/pending`). The core_clk tree misses its targets at global route, by 4.8 ps of skew and 35.4 ps of insertion delay.
+What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4, now frozen; the testbench with twelve runs, all passing, and coverage in CI; constraints for both modes, which pass sign-off's sdc, constrained and exceptions checks in `--early`; the flow through global route on the designed L floorplan with the power grid, pins, scan chains, balanced clock trees and repaired timing. What is open: detailed routing, which runs too slowly at the present placement density (r04 gives the cause and the fix), and with it the final database, GDS, the post-route ECO stage (written, not yet run), the whole sign-off run in both modes, the own checks on a routed database and the hand-off views (see `signoff/pending`). The core_clk tree misses its targets at global route, by 4.8 ps of skew and 35.4 ps of insertion delay. The flow as committed now places at density 0.45 and keeps more of M2 and M3 back in global routing, the fix that r04 gives for the slow detailed routing; those two settings have been run through placement and a global-route estimate only, so the next `make signoff` starts again from placement.
 
 ## RTL freeze
 
