@@ -72,7 +72,8 @@ proc clock_sinks {net} {
 }
 
 # A clock buffer whose input traces back to the port through buffers only
-proc from_port_ungated {inst port} {
+# (cts_sram_clocks.tcl uses it too)
+proc ungated_from_port {inst port} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} { return 0 }
@@ -188,7 +189,7 @@ foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [dict exists $leaves [$inst getName]]} continue
-  if {![from_port_ungated $inst $balance_clock]} continue
+  if {![ungated_from_port $inst $balance_clock]} continue
   lappend tree_nets $net
 }
 set moved 0

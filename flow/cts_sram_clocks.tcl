@@ -38,23 +38,7 @@ proc make_buffer {name cell x y} {
   return $inst
 }
 
-# A clock buffer whose input traces back to the port through buffers only
-proc ungated_from_port {inst port} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} { return 1 }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
-    set inst $driver
-  }
-  return 0
-}
+# ungated_from_port comes from cts_balance.tcl, sourced before this file
 
 set sram_clock_port core_clk
 foreach net_name [lsort -unique [dict values $::kcmp_sram_clock_nets]] {
