@@ -47,10 +47,10 @@ Area is standard-cell area without taps and fill.
      - not reported
    * - ``r04_first_full_pass.rst``
      - b365bb5 (placement), a92ccb8 (clock trees), ae55f99 (route)
-     - detailed route, stopped in its second iteration
+     - detailed route, stopped in its third iteration
      - +14.6 (global route, repaired), +9.1 (after CTS), +49.6 (placement)
      - 0
      - -4.8 (fast, global route)
      - 0
-     - 26,080 markers after the first routing iteration
+     - 26,080 markers after the first routing iteration, 3,563 after the second
      - 9,598 (global route)

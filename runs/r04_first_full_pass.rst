@@ -121,7 +121,7 @@ about 200 of its 1,377 buffers bought nothing.
 Detailed routing
 ----------------
 
-Detailed routing started at 17:57 from the repaired global route, with eight
+Detailed routing started from the repaired global route, with eight
 threads. Its first iteration took 52 minutes and ended with 26,080 markers,
 most of them on M2 (``build/flow/logs/.../5_2_route.log``)::
 
@@ -133,9 +133,17 @@ most of them on M2 (``build/flow/logs/.../5_2_route.log``)::
    eolKeepOut           0      0   8040      0    836      0    559      0     36      0      9
    [INFO DRT-0267] cpu time = 06:45:01, elapsed time = 00:52:13, memory = 24673.32 (MB), peak = 25891.14 (MB)
 
-The second iteration had reached 40% (19,102 markers) after 35 minutes, so
-the router would not have finished within the session, and no final
-database, GDS or whole sign-off run came from this pass.
+The second iteration took 72 minutes and left 3,563 markers, still mostly
+M2 end-of-line keep-out (1,344)::
+
+   [INFO DRT-0199]   Number of violations = 3563.
+   [INFO DRT-0267] cpu time = 09:23:24, elapsed time = 01:12:11, memory = 26048.18 (MB), peak = 29302.26 (MB)
+
+The third iteration had reached 70% with 2,779 markers after 35 minutes when
+the session's runs ended. After two hours and forty minutes of routing the
+router was still converging, but too slowly to leave time for the ECO, the
+final stage and a whole sign-off run, so no final database, GDS or whole
+sign-off run came from this pass.
 
 Cause. The logic is packed more tightly than the core needs. Placement ran
 at ``PLACE_DENSITY`` 0.62, so the cells sit in about 190 bins of 10 um by
@@ -197,7 +205,7 @@ Spreading the cells alone puts more wire on M2, since the nets get longer;
 the layer adjustment then moves about 90,000 tracks' worth of it up. Whether
 detailed routing gets fast enough is only known once it runs, so both are
 judged again at the next pass's first routing iteration (time and markers),
-against the 52 minutes and 26,080 markers of this one.
+against the 52 minutes and 26,080 markers of this one's first iteration and 72 minutes and 3,563 markers of its second.
 
 Sign-off checks run on this pass
 --------------------------------

@@ -6,7 +6,7 @@ Kerkrade-CMP is the compare-to-reference trigger of a 32-channel, 4 GS/s logic a
 
 ## Targets and results
 
-The block is **not signed off**. The first full pass (run r04 in `runs/`) reached detailed routing and was stopped in its second routing iteration, so there is no final database, GDS or whole `signoff` run yet. Placement, clock tree and global route figures below come from r04: placement with the flow files of commit b365bb5, the clock tree stage of a92ccb8 and the route stage of ae55f99, all on the frozen RTL. Bench, coverage and mutant figures come from the function group of `make ci` at commit a92ccb8. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the SDC's uncertainty, from the flow's own parasitics (placement or global route estimates); the SRAM views are typical-only, so every figure that rests on them is an estimate.
+The block is **not signed off**. The first full pass (run r04 in `runs/`) reached detailed routing and was stopped in its third routing iteration (3,563 markers after the second), so there is no final database, GDS or whole `signoff` run yet. Placement, clock tree and global route figures below come from r04: placement with the flow files of commit b365bb5, the clock tree stage of a92ccb8 and the route stage of ae55f99, all on the frozen RTL. Bench, coverage and mutant figures come from the function group of `make ci` at commit a92ccb8. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the SDC's uncertainty, from the flow's own parasitics (placement or global route estimates); the SRAM views are typical-only, so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -30,7 +30,7 @@ The block is **not signed off**. The first full pass (run r04 in `runs/`) reache
 | placed standard cells | about 48,000 (estimate) | 57,340 plus 6,598 taps | r04 placement report |
 | no control output unknown after reset | pass | pass | `scripts/four_state_check` |
 | scan chains shift in shift mode | all ten | 10 of 10 on the clock tree database | `scripts/scan_shift_check.py`, r04 |
-| detailed routing | no marker | not finished: 26,080 markers after the first iteration, stopped in the second | r04 |
+| detailed routing | no marker | not finished: 26,080 markers after the first iteration (52 min), 3,563 after the second (72 min), stopped in the third | r04 |
 | static IR drop per rail | 3% | open: not run | signoff ir |
 | sign-off in `func` and `shift` | SIGNOFF PASS | open: not run as a whole; the logic checks (structure, equiv, rtl, gatesim, crossings) pass on the clock tree database and placement and macros on the global-route database | `signoff run`, r04 |
 
