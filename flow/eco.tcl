@@ -10,6 +10,8 @@ set ::clock_tree_built 1
 source $::env(KCMP_SDC_FILE)
 source [file join $::env(KCMP_FLOW_DIR) cts_timing.tcl]
 set block [ord::get_db_block]
+set eco_drc_report [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]
+file delete -force $eco_drc_report
 
 # Extracted parasitics
 proc extract_both_corners {stem} {
@@ -97,7 +99,7 @@ foreach net [dict values $nets] {
 utl::info FLW 991 "ECO: [llength $changed] new or changed cells, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_eco_drc.rpt] \
+detailed_route -output_drc $eco_drc_report \
   -droute_end_iter 30 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

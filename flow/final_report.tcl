@@ -30,8 +30,12 @@ foreach net [$block getNets] {
   set wire_length [expr {$wire_length + [$wire getLength] / double($dbu)}]
 }
 
+# The ECO stage's report, where it routed again, replaces the route stage's
 set markers "no report"
-set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+set drc_report [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]
+if {![file exists $drc_report]} {
+  set drc_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+}
 if {[file exists $drc_report]} {
   set in [open $drc_report]
   set markers [regexp -all -line {^\s*violation type:} [read $in]]
@@ -42,7 +46,7 @@ set summary [file join $::env(KCMP_BUILD) kerkrade_cmp_routed_summary.txt]
 set out [open $summary w]
 puts $out "Routed kerkrade_cmp, parasitics: $parasitics"
 puts $out [format "Signal and clock wire length: %.0f um, nets with pins but no wire: %d" $wire_length $unrouted]
-puts $out "Detailed-route markers left (5_route_drc.rpt): $markers"
+puts $out "Detailed-route markers left ([file tail $drc_report]): $markers"
 puts $out ""
 set in [open [file join $::env(REPORTS_DIR) 6_final_timing.txt]]
 puts $out [read $in]
