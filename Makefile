@@ -46,7 +46,7 @@ PLACE_INPUTS     = flow/place.mk flow/mux_channels.tcl flow/place_repair.tcl flo
 CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_sram_clocks.tcl flow/cts_repair.tcl \
                    flow/cts_timing.tcl $(wildcard flow/scan_stitch.tcl)
 ROUTE_INPUTS     = flow/route.mk flow/route_global.tcl flow/route_report.tcl flow/scan_in_delay.tcl
-ECO_INPUTS       = flow/eco.tcl flow/cts_timing.tcl
+ECO_INPUTS       = flow/eco_extract.tcl flow/eco.tcl flow/cts_timing.tcl
 FINAL_INPUTS     = flow/final.mk flow/final_layer_rc.tcl flow/final_report.tcl scripts/layout_image.tcl
 
 # run_stage NAME, UPSTREAM, INPUTS, SETTINGS, COMMAND
@@ -98,7 +98,8 @@ route: cts
 # Post-route timing ECO on the routed database (flow/eco.tcl)
 eco: route
 	$(call run_stage,eco,route,$(ECO_INPUTS),$(DONT_USE_BASE),\
-	  $(call orfs_stage,route) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	  $(call orfs_stage,route) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(call orfs_stage,route) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco)
 
 # Fill, final report, GDS and a picture of the routed layout
 final: eco

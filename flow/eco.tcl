@@ -3,7 +3,8 @@
 # new and resized cells move; their nets lose their wires and are routed
 # again, incrementally in global routing and then in detailed routing.
 # Reads 5_route_unrepaired.odb, the route stage's copy of its result, and
-# writes 5_route.odb, which the final stage reads.
+# its parasitics from eco_extract.tcl, and writes 5_route.odb, which the
+# final stage reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_unrepaired.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -14,19 +15,10 @@ set eco_drc_report [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]
 file delete -force $eco_drc_report
 
 # Extracted parasitics
-proc extract_both_corners {stem} {
-  set spef [file join $::env(RESULTS_DIR) $stem.spef]
-  if {![info exists ::process_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::process_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# eco_extract.tcl extracted the routed database in a session of its own
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_eco_before.spef]
 }
-extract_both_corners 5_eco_before
 kcmp_timing_summary 5_eco_before
 
 proc eco_worst {delay corner} {
@@ -41,9 +33,10 @@ foreach corner {slow fast} {
     if {$worst < 0} { lappend misses [format "%s %s %.1f ps" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst] }
   }
 }
+# Nothing to mend
 if {![llength $misses]} {
   utl::info FLW 993 "ECO: no setup or hold miss at either corner, the routed database is kept as it is"
-  orfs_write_db [file join $::env(RESULTS_DIR) 5_route.odb]
+  file copy -force [file join $::env(RESULTS_DIR) 5_route_unrepaired.odb] [file join $::env(RESULTS_DIR) 5_route.odb]
   exit
 }
 utl::info FLW 994 "ECO: repairing [join $misses {, }]"
@@ -104,7 +97,14 @@ detailed_route -output_drc $eco_drc_report \
 filler_placement $::env(FILL_CELLS)
 global_connect
 utl::info FLW 992 "Placement violations after the ECO: [check_placement -verbose]"
-
-extract_both_corners 5_eco_after
-kcmp_timing_summary 5_eco_after
 orfs_write_db [file join $::env(RESULTS_DIR) 5_route.odb]
+
+# Written first: extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) 5_eco_after.spef]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+kcmp_timing_summary 5_eco_after
