@@ -23,9 +23,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_scan_in.rpt]
 estimate_parasitics -global_routing
 
+# The hold repair gains nothing after about 480 iterations on this design
+# (TNS flat at -88 ps while it adds a buffer an iteration, 10 s each, r05),
+# so it stops at 500 and the routed ECO mends the rest.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -max_iterations 500 -verbose} message]} {
   utl::warn FLW 981 "Hold repair at global route stopped: $message"
 }
 detailed_placement
