@@ -47,13 +47,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Hold to 3 ps: the parasitics are the final ones. The cap of 1% more
-# buffers and 200 iterations keeps the reroute small; the hold repair can
-# stall on a few endpoints, adding a buffer an iteration with no gain.
+# Hold to 3 ps: the parasitics are the final ones. The cap of 0.5% more
+# buffers keeps the reroute small and stops the repair where it stalls on a
+# few endpoints, adding a buffer an iteration with no gain; -max_iterations
+# does not bound the hold loop.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 1 -max_iterations 200 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 0.5 -verbose} message]} {
   utl::warn FLW 990 "Hold repair in the ECO stopped: $message"
 }
 

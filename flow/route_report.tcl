@@ -9,7 +9,7 @@ kcmp_timing_summary 5_1_grt_unrepaired
 # The stock repair at this stage is skipped (route.mk) because it takes the
 # placement's 20 ps hold margin and no cap. Here hold is repaired to 5 ps,
 # which leaves room for the difference between global-route and extracted
-# parasitics, with at most 2% more buffers; reaching the cap is an error
+# parasitics, with at most 1% more buffers; reaching the cap is an error
 # (RSZ-0060) that keeps what was inserted. The hold repair cannot lengthen
 # the paths from the scan input ports to the chain heads past its first
 # buffer (RSZ-0064, one buffer an iteration with no gain until the cap), so
@@ -23,12 +23,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_scan_in.rpt]
 estimate_parasitics -global_routing
 
-# The hold repair gains nothing after about 480 iterations on this design
-# (TNS flat at -88 ps while it adds a buffer an iteration, 10 s each, r05),
-# so it stops at 500 and the routed ECO mends the rest.
+# The hold repair gains nothing after about 480 iterations and 716 buffers
+# on this design (TNS flat at -88 ps while it adds a buffer an iteration,
+# 10 s each, r05). -max_iterations does not bound the hold loop, so a cap of
+# 1% (about 690 buffers) stops it there, and the routed ECO mends the rest.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -max_iterations 500 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
   utl::warn FLW 981 "Hold repair at global route stopped: $message"
 }
 detailed_placement
