@@ -4,6 +4,7 @@
 # more, at most four rounds and 300 buffers. Used by the ECO stage after its
 # hold repair.
 if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
+source [file join $::env(KCMP_FLOW_DIR) delay_buffer.tcl]
 set block [ord::get_db_block]
 set endpoint_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set endpoint_buffers 0
@@ -22,18 +23,8 @@ for {set round 0} {$round < 4} {incr round} {
     if {[llength $setup] && [get_property [lindex $setup 0] slack] < 40.0} continue
     # Output ports have no instance pin to buffer
     if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} continue
-    set feed [$iterm getNet]
-    lassign [$iterm getAvgXY] ok x y
-    set name eco_hold_$endpoint_buffers
+    insert_delay_buffer $iterm $endpoint_cell eco_hold_$endpoint_buffers
     incr endpoint_buffers
-    set buffer [odb::dbInst_create $block $endpoint_cell $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
     incr buffered
   }
   utl::info FLW 995 "ECO hold round $round: [llength $endpoints] endpoints under 0 ps at the fast corner, $buffered buffered"

@@ -3,6 +3,7 @@
 # or two. Where that path misses hold at the fast corner, buffers are added
 # in front of the pin, one a round, until it has the margin below.
 if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
+source [file join $::env(KCMP_FLOW_DIR) delay_buffer.tcl]
 
 set scan_in_cell BUFx2_ASAP7_75t_R
 set scan_in_margin 8.0
@@ -53,18 +54,8 @@ for {set round 0} {$round < $scan_in_rounds} {incr round} {
     set slack [scan_in_slack $head]
     if {$slack eq "" || $slack >= $scan_in_margin} continue
     lappend short [format "%s %.1f" $port $slack]
-    set feed [$head getNet]
-    lassign [$head getAvgXY] ok x y
-    set name scan_in_delay_$added
+    insert_delay_buffer $head [$db findMaster $scan_in_cell] scan_in_delay_$added
     incr added
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_in_cell] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $head disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $head connect $net
   }
   if {![llength $short]} break
   utl::info FLW 984 "Scan input delay round $round, hold slack at the fast corner (ps): [join $short {, }]"

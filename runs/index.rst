@@ -54,3 +54,12 @@ Area is standard-cell area without taps and fill.
      - 0
      - 26,080 markers after the first routing iteration, 3,563 after the second
      - 9,598 (global route)
+   * - ``r05_lower_density.rst``
+     - 7e780bc (placement), cddec95 (clock trees), 6c0c4ed (route)
+     - global route; a detailed-route trial without repair
+     - +9.4 (global route, repaired), +49.9 (after CTS), +43.7 (placement)
+     - 0
+     - -10.5 (fast, global route)
+     - 0
+     - DR_TRIAL_MARKERS
+     - 9,629.7 (global route)

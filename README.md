@@ -2,11 +2,11 @@
 
 Kerkrade-CMP is the compare-to-reference trigger of a 32-channel, 4 GS/s logic analyzer. It takes four 500 MHz sampler lanes, aligns them on their markers, and compares every sample with a golden acquisition held in eight on-chip reference banks, allowing a channel mask, up to two samples of edge tolerance and a slip window of ±`SLIP` samples. When the stream leaves the reference, it raises `trig_pulse` with the reference position and a 48-bit timestamp, and logs each search in a 256-entry event log. It is one flat ASAP7 block, `kerkrade_cmp`, with eleven SRAM macros, closed at a 1.0 GHz core clock with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Global-routed layout of run r04: the L outline with the eight reference banks in the east arm and the lane pins at the notch's inner corner](runs/images/r04_global_routed.png)
+![Global-routed layout of run r05: the L outline with the eight reference banks in the east arm and the lane pins at the notch's inner corner](runs/images/r05_global_routed.png)
 
 ## Targets and results
 
-The block is **not signed off**. The first full pass (run r04 in `runs/`) reached detailed routing and was stopped in its third routing iteration (3,563 markers after the second), so there is no final database, GDS or whole `signoff` run yet. Placement, clock tree and global route figures below come from r04: placement with the flow files of commit b365bb5, the clock tree stage of a92ccb8 and the route stage of ae55f99, all on the frozen RTL. Bench, coverage and mutant figures come from the function group of `make ci` at commit a92ccb8. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the SDC's uncertainty, from the flow's own parasitics (placement or global route estimates); the SRAM views are typical-only, so every figure that rests on them is an estimate.
+The block is **not signed off**. The second full pass (run r05 in `runs/`) placed at the lower density that r04 called for, built the clock trees in SLVT and repaired the global route, but a detailed-route trial on its tree database ran at the pace of r04's, so there is still no final database, GDS or whole `signoff` run. Placement, clock tree and global route figures below come from r05 (placement with the flow files of commit 7e780bc, the clock tree stage of cddec95, the route stage of 6c0c4ed), on the frozen RTL; figures marked r04 are from the first pass. Bench, coverage and mutant figures come from the function group of `make ci` at commit 76ed55c. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the SDC's uncertainty, from the flow's own parasitics (placement or global route estimates); the SRAM views are typical-only, so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -17,24 +17,24 @@ The block is **not signed off**. The first full pass (run r04 in `runs/`) reache
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants`; the two survivors change no port and are explained in the specification's verification plan |
 | trigger latency from the last mismatching word leaving deskew | 7 core cycles | 6 by design, held at 7 or less | RTL assertion, evaluated in every bench run |
 | resync decision to first compare result | 6 core cycles | 4 by design, held at 6 or less | RTL assertion, evaluated in every bench run |
-| core_clk setup slack at placement | -50 ps or better | +49.6 ps | r04 |
-| core_clk setup and hold after global route and its repair | 0 or better | +14.6 ps setup, -4.8 ps hold (11 endpoints) (hold not met) | r04 |
-| rx_clk and hclk setup and hold after global route | 0 or better | setup +838 ps or more, hold -0.2 ps worst (rx_clk2, 1 endpoint) (not met) | r04 |
-| core_clk skew and insertion delay | 80 ps, 350 ps | 84.8 ps, 385.4 ps register mean with global-route parasitics (slow); 47.3 ps and 365.7 ps after the tree in the flow's M5 wire model; no extracted figure yet (not met) | r04 |
-| rx_clk skew and insertion delay | 80 ps, 350 ps | 23.6 to 30.5 ps, 220 to 239 ps (latest register) after the tree, placement parasitics (slow); not yet measured on a routed tree | r04, `scripts/run_check clock_report` |
+| core_clk setup slack at placement | -50 ps or better | +43.7 ps | r05 |
+| core_clk setup and hold after global route and its repair | 0 or better | +9.4 ps setup, -10.5 ps hold (26 endpoints, fast) (hold not met) | r05 |
+| rx_clk and hclk setup and hold after global route | 0 or better | setup +851 ps or more, hold -0.3 ps worst (rx_clk2 fast, 2 endpoints; rx_clk0 and rx_clk3 -0.1 ps) (not met) | r05 |
+| core_clk skew and insertion delay | 80 ps, 350 ps | 41.4 ps and 334.3 ps register mean after the tree in the flow's M5 wire model; 109.3 ps and 367.1 ps with the platform's stock placement estimate (slow); no extracted figure yet (not met) | r05, `scripts/run_check clock_report` |
+| rx_clk skew and insertion delay | 80 ps, 350 ps | 20.0 to 32.2 ps, 207 to 238 ps (latest register) after the tree, stock placement estimate (slow); not yet measured on a routed tree | r05, `scripts/run_check clock_report` |
 | Gray pointer bit-to-bit spread | 200 ps | 21.7 ps (slow), ideal clocks | `scripts/run_check gray_report` on the r02 placement |
 | Gray pointer source to synchronizer | 800 ps | 120.4 ps (slow) | `scripts/run_check gray_report` on the r02 placement |
 | elastic-buffer read paths | 900 ps | 235.5 ps (slow) | `scripts/run_check eb_read_report` on the r02 placement |
-| SLVT share of cells | 28% | 22.3% | r04 placement report |
-| utilization over the L at RTL freeze | 53% | 53.0% at the synthesized area, 52.7% placed | `make outline`, r04 placement report |
-| placed standard cells | about 48,000 (estimate) | 57,340 plus 6,598 taps | r04 placement report |
+| SLVT share of cells | 28% | 22.1% at placement, before the SLVT clock trees (about 550 buffers) | r05 placement report |
+| utilization over the L at RTL freeze | 53% | 53.0% at the synthesized area, 52.8% placed | `make outline`, r05 placement report |
+| placed standard cells | about 48,000 (estimate) | 57,766 plus 6,598 taps | r05 placement report |
 | no control output unknown after reset | pass | pass | `scripts/four_state_check` |
-| scan chains shift in shift mode | all ten | 10 of 10 on the clock tree database | `scripts/scan_shift_check.py`, r04 |
-| detailed routing | no marker | not finished: 26,080 markers after the first iteration (52 min), 3,563 after the second (72 min), stopped in the third | r04 |
+| scan chains shift in shift mode | all ten | 10 of 10 on the clock tree database | `scripts/scan_shift_check.py`, r05 |
+| detailed routing | no marker | not finished: in r04 26,080 markers after the first iteration (52 min) and 3,563 after the second (72 min); a trial on the r05 tree database ran its first iteration at the same pace | r04, r05 |
 | static IR drop per rail | 3% | open: not run | signoff ir |
-| sign-off in `func` and `shift` | SIGNOFF PASS | open: not run as a whole; the logic checks (structure, equiv, rtl, gatesim, crossings) pass on the clock tree database and placement and macros on the global-route database | `signoff run`, r04 |
+| sign-off in `func` and `shift` | SIGNOFF PASS | open: not run as a whole; the logic checks (structure, equiv, rtl, gatesim, crossings) pass on the r05 clock tree database, and placement and macros on the r04 global-route database | `signoff run`, r04, r05 |
 
-What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4, now frozen; the testbench with twelve runs, all passing, and coverage in CI; constraints for both modes, which pass sign-off's sdc, constrained and exceptions checks in `--early`; the flow through global route on the designed L floorplan with the power grid, pins, scan chains, balanced clock trees and repaired timing. What is open: detailed routing, which runs too slowly at the present placement density (r04 gives the cause and the fix), and with it the final database, GDS, the post-route ECO stage (written, not yet run), the whole sign-off run in both modes, the own checks on a routed database and the hand-off views (see `signoff/pending`). The core_clk tree misses its targets at global route, by 4.8 ps of skew and 35.4 ps of insertion delay. The flow as committed now places at density 0.45 and keeps more of M2 and M3 back in global routing, the fix that r04 gives for the slow detailed routing; those two settings have been run through placement and a global-route estimate only, so the next `make signoff` starts again from placement.
+What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4, now frozen; the testbench with twelve runs, all passing, and coverage in CI; constraints for both modes, which pass sign-off's sdc, constrained and exceptions checks in `--early`; the flow through global route on the designed L floorplan with the power grid, pins, scan chains, balanced SLVT clock trees and repaired timing, whose database passes sign-off's placement, macros and grid checks. What is open: detailed routing, which runs too slowly for a session (r05 showed that placement density was not the cause, and lists what is to be tested next), and with it the final database, GDS, the post-route ECO stage (written, not yet run), the whole sign-off run in both modes, the own checks on a routed database and the hand-off views (see `signoff/pending`). The core_clk tree meets its targets in the flow's M5 wire model (41.4 ps of skew, 334.3 ps of insertion) but not with the platform's stock estimate, and has no extracted figure yet. The hold repair at global route stalls on a few scan input pins for a reason not yet known; its cap now stops it, and 26 core_clk endpoints are left at up to -10.5 ps for the ECO. A `make signoff` on this commit runs every stage from placement, since the tree and route stages changed after r05's placement.
 
 ## RTL freeze
 
