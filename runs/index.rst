@@ -61,5 +61,5 @@ Area is standard-cell area without taps and fill.
      - 0
      - -10.5 (fast, global route)
      - 0
-     - DR_TRIAL_MARKERS
+     - 18,255 markers after the first iteration of a trial without repair (49 min)
      - 9,629.7 (global route)

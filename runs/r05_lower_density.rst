@@ -179,13 +179,48 @@ Its first iteration against r04's, which had eight threads:
    * - first iteration done
      - r04, density 0.62, stock layer adjustment (elapsed, markers)
      - r05 trial, density 0.45, M2 0.6 and M3 0.4 kept back
-DR_PROGRESS_ROWS
+   * - 10%
+     - 3:05
+     - 3:47
+   * - 20%
+     - 5:21
+     - 5:52
+   * - 30%
+     - 7:07
+     - 7:55
+   * - 40%
+     - 16:11
+     - 14:53
+   * - 50%
+     - 16:55
+     - 16:25
+   * - 60%
+     - 25:22
+     - 25:33
+   * - 70%
+     - 32:07
+     - 30:51
+   * - 80%
+     - 35:11
+     - 34:41
+   * - 90%
+     - 50:41
+     - 46:49
+   * - 100%, end of the iteration
+     - 52:13, 26,080 markers (M2 end-of-line keep-out 8,040)
+     - 49:17, 18,255 markers (M2 end-of-line keep-out 5,784)
+
+The markers fell by 30%, most of the fall on M2, but the time did not
+(``runs/reports/r05_detailed_route_trial.txt``). The trial was stopped after
+its first iteration, since a second (72 minutes in r04) would not have
+ended in the time left for this pass. With one thread fewer than r04, the
+trial's time per iteration may read up to a seventh longer.
 
 Cause. Neither the lower density nor the layer adjustment changed the
 router's pace, so the cause that r04 gave (local cell density and M2 pin
 access) is not the one that sets the time, even if it set some of the
 markers. The slow stretches of the first iteration fall at the same points
-of its progress in both runs (30 to 40%, 50 to 60% and 80 to 90%), so the
+of its progress in both runs (30 to 40%, 50 to 70% and 80 to 90%), so the
 time goes to the same places whatever the cells do. What stays the same
 between the two runs is the macros, their pin channels and the power grid.
 Each 256x128 bank has 267 signal pins on M4 along its 84 um channel edge,

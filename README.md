@@ -30,7 +30,7 @@ The block is **not signed off**. The second full pass (run r05 in `runs/`) place
 | placed standard cells | about 48,000 (estimate) | 57,766 plus 6,598 taps | r05 placement report |
 | no control output unknown after reset | pass | pass | `scripts/four_state_check` |
 | scan chains shift in shift mode | all ten | 10 of 10 on the clock tree database | `scripts/scan_shift_check.py`, r05 |
-| detailed routing | no marker | not finished: in r04 26,080 markers after the first iteration (52 min) and 3,563 after the second (72 min); a trial on the r05 tree database ran its first iteration at the same pace | r04, r05 |
+| detailed routing | no marker | not finished: r04 left 26,080 markers after its first iteration (52 min) and 3,563 after its second (72 min); a trial on the r05 tree database at density 0.45 left 18,255 after its first (49 min) and was stopped | r04, r05 |
 | static IR drop per rail | 3% | open: not run | signoff ir |
 | sign-off in `func` and `shift` | SIGNOFF PASS | open: not run as a whole; the logic checks (structure, equiv, rtl, gatesim, crossings) pass on the r05 clock tree database, and placement and macros on the r04 global-route database | `signoff run`, r04, r05 |
 
