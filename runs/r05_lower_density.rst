@@ -100,7 +100,7 @@ Fix. The cap is now 1% more buffers (about 690, where the gain stops), in
 with extracted parasitics, has a cap of 0.5%. The ECO then gives each hold
 endpoint that its repair leaves a buffer in front of its pin, a round at a
 time, where setup allows (``flow/hold_endpoints.tcl``). On the tree
-database with the stock estimate, as a test of the script alone, 1,002 such
+database with the stock estimate, as a test of the script alone and before its 300-buffer limit, 1,002 such
 buffers took the worst hold slack from -74.8 to -30.3 ps. Why the repair
 cannot mend the one scan input pin is not yet known.
 
