@@ -47,7 +47,7 @@ CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/cts_balance.tcl flow/ct
                    flow/cts_timing.tcl $(wildcard flow/scan_stitch.tcl)
 ROUTE_INPUTS     = flow/route.mk flow/route_global.tcl flow/route_report.tcl flow/scan_in_delay.tcl flow/delay_buffer.tcl
 ECO_INPUTS       = flow/eco_extract.tcl flow/eco.tcl flow/hold_endpoints.tcl flow/delay_buffer.tcl flow/cts_timing.tcl
-FINAL_INPUTS     = flow/final.mk flow/final_layer_rc.tcl flow/final_report.tcl scripts/layout_image.tcl
+FINAL_INPUTS     = flow/final.mk flow/final_stage.tcl flow/final_layer_rc.tcl flow/final_report.tcl scripts/layout_image.tcl
 
 # run_stage NAME, UPSTREAM, INPUTS, SETTINGS, COMMAND
 define run_stage
@@ -105,7 +105,8 @@ eco: route
 final: eco
 	$(call run_stage,final,eco,$(FINAL_INPUTS),$(DONT_USE_BASE),\
 	  rm -f $(RESULTS)/6_* && \
-	  $(call orfs_stage,final) do-finish && \
+	  $(call orfs_stage,final) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  $(call orfs_stage,final) run RUN_SCRIPT=$(FLOW_DIR)/final_stage.tcl RUN_LOG_NAME_STEM=6_report && \
 	  $(call orfs_stage,final) do-gds && \
 	  KCMP_ODB=$(RESULTS)/6_final.odb KCMP_IMAGE=$(WORK)/kerkrade_cmp_routed.png \
 	  $(call orfs_stage,final) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=6_final_image > /dev/null)

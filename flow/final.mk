@@ -5,5 +5,5 @@ include $(KCMP_FLOW_DIR)/route.mk
 # The fakeram macros have no layout, only an abstract
 export GDS_ALLOW_EMPTY = fakeram.*
 
-export PRE_FINAL_REPORT_TCL  = $(KCMP_FLOW_DIR)/final_layer_rc.tcl
-export POST_FINAL_REPORT_TCL = $(KCMP_FLOW_DIR)/final_report.tcl
+# The report step is flow/final_stage.tcl (Makefile), which sources
+# final_layer_rc.tcl before and final_report.tcl after its extraction.

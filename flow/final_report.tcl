@@ -1,4 +1,4 @@
-# After the final report: extracted slack per clock and corner, wire length
+# After the final report: extracted slack per clock and corner, unrouted nets
 # and router markers, gathered in KCMP_BUILD/kerkrade_cmp_routed_summary.txt
 # The stock report reads the SPEF for one corner. It is read here for each.
 if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
@@ -16,18 +16,13 @@ if {[file exists $spef]} {
 }
 kcmp_timing_summary 6_final
 
+# Nets with pins but no wire (dbWire getLength returns a pointer in Tcl,
+# so the wire length is read from the router's log instead)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set wire_length 0.0
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
-    continue
-  }
-  set wire_length [expr {$wire_length + [$wire getLength] / double($dbu)}]
+  if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
 }
 
 # The ECO stage's report, where it routed again, replaces the route stage's
@@ -45,7 +40,7 @@ if {[file exists $drc_report]} {
 set summary [file join $::env(KCMP_BUILD) kerkrade_cmp_routed_summary.txt]
 set out [open $summary w]
 puts $out "Routed kerkrade_cmp, parasitics: $parasitics"
-puts $out [format "Signal and clock wire length: %.0f um, nets with pins but no wire: %d" $wire_length $unrouted]
+puts $out "Nets with pins but no wire: $unrouted"
 puts $out "Detailed-route markers left ([file tail $drc_report]): $markers"
 puts $out ""
 set in [open [file join $::env(REPORTS_DIR) 6_final_timing.txt]]
