@@ -123,8 +123,8 @@ signoff: final
 OWN_ODB ?= $(RESULTS)/6_final.odb
 own-checks:
 	@status=0; \
-	export KCMP_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow.spef; \
-	export KCMP_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast.spef; \
+	export KCMP_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef; \
+	export KCMP_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/FF.spef; \
 	for check in clock_report gray_report eb_read_report slvt_share outline_check; do \
 	  scripts/run_check $$check $(OWN_ODB) || status=1; \
 	done; \
