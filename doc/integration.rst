@@ -9,8 +9,8 @@ Kerkrade-CMP interface specification, and say which hand-off views exist.
 Outline
 =======
 
-The block is an L. Its bounding box is 314.604 um by 177.12 um, and the lane
-PHY sits in the notch at the northeast, 157.302 um wide and 85.86 um deep.
+The block is an L. Its bounding box is 314.604 um by 179.28 um, and the lane
+PHY sits in the notch at the northeast, 157.302 um wide and 88.02 um deep.
 The outline comes from ``flow/outline.tcl``, which derives it from the
 synthesized cell area with scan flops at 53% utilization over the L. It is
 recomputed once more at RTL freeze, so these figures can still move by a few

@@ -875,10 +875,12 @@ width.
 Outline at RTL freeze
 ---------------------
 
-The frozen RTL synthesizes to 8,098.6 um2 of standard cells with 12,660 flops,
-and their scan twins add 922.9 um2, so ``A_cells`` is 9,021.5 um2 and
-``A_L`` is 42,196.3 um2 (``make outline``). That is under ``135*W``, so rule 2
-applies and the outline is unchanged from the one built since placement:
+The frozen RTL synthesizes to 8,098.6 um2 of standard cells with 12,660 flops.
+Their scan twins, SDFHx2 for the x1 flops and the same drive for the rest,
+add 1,107.5 um2, so ``A_cells`` is 9,206.1 um2 and ``A_L`` is 42,544.6 um2
+(``make outline``). That is under ``135*W``, so rule 2 applies. The outline is
+eight rows taller than the one that runs r02 to r06 used, whose scan twins
+were SDFHx1:
 
 .. list-table::
    :header-rows: 1
@@ -886,22 +888,22 @@ applies and the outline is unchanged from the one built since placement:
    * - figure
      - value
    * - width ``W`` and height ``H``
-     - 314.604 um by 177.120 um
+     - 314.604 um by 179.280 um
    * - arm height
      - 91.260 um
    * - notch
-     - 157.302 um by 85.860 um
+     - 157.302 um by 88.020 um
    * - die, bounding box (``die_area_um2``)
-     - 55,722.7 um2
+     - 56,402.2 um2
    * - die, the L
-     - 42,216.7 um2
+     - 42,556.5 um2
    * - core, bounding box (0.54 um margin)
-     - 55,192.8 um2
+     - 55,870.0 um2
    * - core, the L
-     - 41,686.8 um2
+     - 42,024.3 um2
 
 ``W`` is rounded up to the site grid and ``H`` to the row grid, so the L is
-0.05% larger than ``A_L`` and utilization over the L at the synthesized area is
+0.03% larger than ``A_L`` and utilization over the L at the synthesized area is
 53.0%. Cells that the clock trees and repair add come on top of this.
 
 Pins

@@ -38,3 +38,18 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 utl::info FLW 943 "[dict size $::kcmp_sram_clock_nets] SRAM clock pins taken off [lsort -unique [dict values $::kcmp_sram_clock_nets]]"
+
+# Clock gates in SLVT
+# The RTL's clock gates are RVT, the one cell in a gated branch that is not
+# SLVT. On r05's global route a register behind a gate was clocked 15 ps
+# after the register tree at the slow corner and 64 ps before it at the fast
+# one, a hold miss that its scan path could not absorb.
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+utl::info FLW 944 "$gates clock gates swapped to ICGx1_ASAP7_75t_SL"

@@ -4,9 +4,9 @@
 # area with scan flops (report from 'make outline'), then rerun the flow.
 # Everything else below follows from it.
 
-# Synthesis of the full RTL: 8,088.6 um2 of cells, and 12,660 flops that
-# grow by 922.9 um2 as SDFH scan flops
-set cell_area 9011.5
+# Synthesis of the full RTL: 8,098.6 um2 of cells, and 12,660 flops that
+# grow by 1,107.5 um2 as SDFH scan flops of drive 2 and up
+set cell_area 9206.1
 
 # Report mode only: 'tclsh outline.tcl AREA' shows the outline for AREA
 if {[info exists ::argv0] && [file tail $::argv0] eq "outline.tcl" && [llength $::argv]} {

@@ -1,7 +1,10 @@
 # Scan flop swap, ahead of placement
-# scan_replace fails on ASAP7, so each DFFHQNxN becomes SDFHxN of the same
-# drive and Vt, with SE on scan_en. SI goes to VSS, which the timer takes as
-# a constant low, until the chains are stitched after placement. The reset
+# scan_replace fails on ASAP7, so each DFFHQNxN becomes an SDFH of the same
+# Vt, with SE on scan_en. The x1 flops become SDFHx2: SDFHx1 has its D and
+# SI pins as M2 shapes 31 nm apart on one track, and with SDFHx2 and SLVT
+# clock gates the hold repair at global route stopped at +1.6 ps instead of
+# -10.5 ps (r06). SI goes to VSS, which the timer takes as a
+# constant low, until the chains are stitched after placement. The reset
 # synchronizers' flops (DFFASRHQN) have no scan twin and stay.
 if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
 
@@ -25,9 +28,10 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.+)$} $master_name -> drive vt]} continue
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set scan_drive [expr {max($drive, 2)}]
+  set scan_master [$db findMaster SDFHx${scan_drive}_ASAP7_75t_$vt]
   if {$scan_master eq "NULL"} {
-    utl::error FLW 910 "No SDFHx${drive}_ASAP7_75t_$vt for [$inst getName]"
+    utl::error FLW 910 "No SDFHx${scan_drive}_ASAP7_75t_$vt for [$inst getName]"
   }
   set name [$inst getName]
   set nets {}

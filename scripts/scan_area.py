@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Standard-cell area of the synthesized netlist once every DFFHQN is an SDFH.
+"""Standard-cell area of the synthesized netlist once every DFFHQN is an SDFH
+(of drive 2 at least, as flow/scan_swap.tcl maps them).
 
 Reads the design-wide cell counts of a Yosys 'stat' report and takes each
 cell's area from the ASAP7 slow-corner Liberty files. Prints the area in um2.
@@ -42,7 +43,7 @@ for line in stat[start + 1:]:
     total += count * areas[cell]
     flop = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", cell)
     if flop:
-        scan_cell = f"SDFHx{flop.group(1)}_ASAP7_75t_{flop.group(2)}"
+        scan_cell = f"SDFHx{max(int(flop.group(1)), 2)}_ASAP7_75t_{flop.group(2)}"
         if cell not in areas or scan_cell not in areas:
             sys.exit(f"no Liberty area for {cell} or {scan_cell}")
         scan_delta += count * (areas[scan_cell] - areas[cell])
