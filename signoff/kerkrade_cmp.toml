@@ -37,6 +37,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin before placement and stitches the ten chains after it"
 
+# The functional SDC times the scan ports so that the flow repairs the shift
+# paths with the enable left free. Their budgets there are 0.4 ns on the
+# core_clk chains, 0.8 ns on the lanes' and 1.6 ns on hclk's, so the
+# tightest is stated for all.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
 # Structure
 [[allow]]
 what = "unread_input"
