@@ -97,8 +97,12 @@ foreach net [dict values $nets] {
 utl::info FLW 991 "ECO: [llength $changed] new or changed cells, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
+# The flow's thirty router iterations, unless KCMP_ECO_ROUTE_ITERATIONS
+# bounds them for a run against the clock
+set route_iterations 30
+if {[info exists ::env(KCMP_ECO_ROUTE_ITERATIONS)]} { set route_iterations $::env(KCMP_ECO_ROUTE_ITERATIONS) }
 detailed_route -output_drc $eco_drc_report \
-  -droute_end_iter 30 -verbose 1
+  -droute_end_iter $route_iterations -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 utl::info FLW 992 "Placement violations after the ECO: [check_placement -verbose]"
