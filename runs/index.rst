@@ -63,3 +63,12 @@ Area is standard-cell area without taps and fill.
      - 0
      - 18,255 markers after the first iteration of a trial without repair (49 min)
      - 9,629.7 (global route)
+   * - ``r06_routed_pass.rst``
+     - 7e780bc (placement), cddec95 (clock trees), 6c0c4ed (route), ca4b645 (final)
+     - final database, GDS and a whole sign-off run (SIGNOFF FAIL); two trials to global route with SLVT gates and SDFHx2
+     - +41.9 (sign-off, extracted)
+     - 0
+     - -5.3 (SS, 7 endpoints), -2.8 (FF, 87), sign-off func
+     - 0
+     - 1,937 router markers after two iterations; 40 judged drc markers, 70 lvs shorts
+     - 9,629.7 (sign-off)
