@@ -72,11 +72,11 @@ set_output_delay {*}$outside -min 0 $outputs
 # Asynchronous resets
 # The tester holds every reset inactive while shifting. Each reset asserts
 # asynchronously at its synchronizer, as in the functional mode, so it gets
-# the same crossing bound and no hold or removal check. Without this the
-# first routed layout read hresetn against u_ahb_bridge/u_hreset_sync, a
+# no hold or removal check. The functional mode's 900 ps bound is not set
+# here: the tester's 4 ns input delay already bounds the path. Without this
+# the first routed layout read hresetn against u_ahb_bridge/u_hreset_sync, a
 # core_clk register, 216 ps short of hold (r06).
 set reset_inputs [get_ports {core_rst_n rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n hresetn}]
-set_max_delay -ignore_clock_latency 900 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Crossings
