@@ -137,7 +137,7 @@ Sign-off
      - the scan ports have budgets in the functional SDC (0.4 to 1.6 ns) but no ``[[timing.port]]`` entry; the configuration states them from commit 422c841
    * - slack
      - open
-     - func setup +41.9 ps; func hold -5.3 ps at SS (7 endpoints), -0.2 ps at TT (1) and -2.8 ps at FF (87), the 30 worst at each corner all at scan inputs; shift hold -216 ps from hresetn into ``u_ahb_bridge/u_hreset_sync``, a core_clk register, and removal -38 ps from rx_rst0_n, because the shift SDC lacked the functional mode's asynchronous reset section (commit b07533a adds it)
+     - func setup +41.9 ps; func hold -5.3 ps at SS (7 endpoints), -0.2 ps at TT (1) and -2.8 ps at FF (87), the 30 worst at each corner all at scan inputs; shift hold -216 ps from hresetn into ``u_ahb_bridge/u_hreset_sync``, a core_clk register, and removal -38 ps from rx_rst0_n, because the shift SDC lacked the functional mode's hold exception on the asynchronous resets
    * - electrical
      - open
      - 66 pins over the 320 ps slew limit at SS, worst 369 ps at the inputs of ``u_ref_stream/u_read_mux_stage1``; scan_in[5], scan_in[6] and scan_in[8] reach a scan flop with no buffer between
@@ -157,6 +157,18 @@ Sign-off
 The record check wrote 14 figures to ``runs/signoff.csv``, among them
 ``setup_slack_ns`` 0.0419 and ``hold_slack_ns`` -0.2158 (the shift-mode
 reset path above).
+
+The shift SDC then got the hold exception on the reset inputs. A first
+version also copied the functional mode's 900 ps bound, which sign-off read
+against the tester's 4 ns input delay: a rerun of slack failed 8,468
+endpoints at every corner (``setup/shift/SS: -4.2331 ns``). Without the bound
+(commit 33119f5), ``signoff run --only slack --record`` on the same layout
+leaves only the scan input hold misses, the same in both modes, and
+``hold_slack_ns`` becomes -0.0053::
+
+   OPEN  slack        36 of 42 items passed, 429 s
+           fail hold/func/SS: -0.005255 ns (at least 0), u_window/window_word_q[1]$_SDFF_PN0_/QN to u_deskew/g_store[2].u_skew_store/g_entry[3].entry_q[38]$_DFF_P_/SI; 7 of 26722 endpoints miss
+           fail hold/func/FF: -0.002767 ns (at least 0), u_lane_buffer0/g_entry[3].entry_q[5]$_DFF_P_/QN to u_lane_buffer0/g_entry[1].entry_q[5]$_DFF_P_/SI; 87 of 26722 endpoints miss
 
 Own checks on the routed database
 ---------------------------------

@@ -18,7 +18,7 @@ The block is **not signed off**. The third full pass (run r06 in `runs/`) routed
 | trigger latency from the last mismatching word leaving deskew | 7 core cycles | 6 by design, held at 7 or less | RTL assertion, evaluated in every bench run |
 | resync decision to first compare result | 6 core cycles | 4 by design, held at 6 or less | RTL assertion, evaluated in every bench run |
 | core_clk setup slack at placement | -50 ps or better | +43.7 ps | r05 |
-| core_clk setup and hold, extracted | 0 or better | setup +41.9 ps; hold -2.8 ps at FF (87 endpoints), -5.3 ps at SS (7), -0.2 ps at TT (1), the 30 worst at each corner all at scan inputs; no ECO run (hold not met) | r06, `signoff run` slack |
+| core_clk setup and hold, extracted | 0 or better | setup +41.9 ps; hold -2.8 ps at FF (87 endpoints), -5.3 ps at SS (7), -0.2 ps at TT (1), the same in both modes, the 30 worst at each corner all at scan inputs; no ECO run (hold not met) | r06, `signoff run --only slack` with the shift SDC of commit 33119f5 |
 | rx_clk and hclk setup and hold, extracted | 0 or better | counted in the line above; rx_clk and hclk setup slack is 0.8 ns or more | r06, `signoff run` slack |
 | core_clk skew and insertion delay | 80 ps, 350 ps | 44.0 ps and 312.5 ps register mean (SS), 48.9 ps and 201.6 ps (FF), func mode | r06, `scripts/run_check clock_report` with sign-off's SPEF |
 | rx_clk skew and insertion delay | 80 ps, 350 ps | 19.3 to 23.4 ps, latest register 194.8 to 218.0 ps (SS); the shift mode's report fails for a tool reason (`signoff/pending`) | r06, `scripts/run_check clock_report` |
