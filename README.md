@@ -6,7 +6,7 @@ Kerkrade-CMP is the compare-to-reference trigger of a 32-channel, 4 GS/s logic a
 
 ## Targets and results
 
-The block is **not signed off**. The third full pass (run r06 in `runs/`) routed r05's repaired global route in detail, built the final database and GDS, and ran `signoff run` whole in both modes for the first time: SIGNOFF FAIL, with routing, drc, lvs, slack and electrical open (see `signoff/pending`). Detailed routing was cut to two of its thirty iterations to fit a session and left 1,937 markers, and the ECO stage did not run. Routed figures below come from r06: placement with the flow files of commit 7e780bc, the clock tree stage of cddec95, the route stage of 6c0c4ed, the final stage of ca4b645, and the sign-off configuration of ff909b0; sign-off's own extraction gives the parasitics. Bench, coverage and mutant figures come from that same whole run. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV and the SDC's uncertainty; the SRAM views are typical-only, so every figure that rests on them is an estimate. The flow at this commit differs from r06's: its scan twins of the x1 flops are SDFHx2 and its clock gates SLVT, on an outline eight rows taller, which a trial took only to global route.
+The block is **not signed off**. The third full pass (run r06 in `runs/`) routed r05's repaired global route in detail, built the final database and GDS, and ran `signoff run` whole in both modes for the first time: SIGNOFF FAIL, with routing, drc, lvs, slack and electrical open (see `signoff/pending`). Detailed routing was cut to two of its thirty iterations to fit a session and left 1,937 markers, and the ECO stage, run afterwards, was stopped in its reroute. Routed figures below come from r06: placement with the flow files of commit 7e780bc, the clock tree stage of cddec95, the route stage of 6c0c4ed, the final stage of ca4b645, and the sign-off configuration of ff909b0; sign-off's own extraction gives the parasitics. Bench, coverage and mutant figures come from that same whole run. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV and the SDC's uncertainty; the SRAM views are typical-only, so every figure that rests on them is an estimate. The flow at this commit differs from r06's: its scan twins of the x1 flops are SDFHx2 and its clock gates SLVT, on an outline eight rows taller, which a trial took only to global route.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -35,7 +35,7 @@ The block is **not signed off**. The third full pass (run r06 in `runs/`) routed
 | power on the workload | none set | 100.7 mW (TT) | r06, `signoff run` power |
 | sign-off in `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL: 12 checks pass (among them equiv, gatesim, crossings, rtl, bench, coverage, mutants, exceptions, constrained); placement, macros, grid, antenna, power, ir, corners, parasitics, clocks and goals pass every item but failed on pending rows left from r05, which are gone; sdc failed on the scan ports' budgets (configuration mended in commit 422c841); routing, drc, lvs, slack and electrical open | r06, `signoff run` |
 
-What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4, frozen; the testbench with twelve runs, all passing, and coverage in CI; the flow from synthesis to GDS on the designed L floorplan, with the power grid, pins, scan chains, balanced SLVT clock trees and repaired timing; on the r06 layout, sign-off's equivalence, gate-level simulation, crossings, structure, placement, macros, grid, power, IR drop, parasitics, corners and clock checks, and the own checks of clock skew and insertion (func mode), Gray pointers, elastic-buffer reads, SLVT share, utilization, scan shift and four-state reset. What is open (see `signoff/pending` and run r06): detailed routing, which takes 40 to 50 minutes an iteration and was stopped after two with 1,937 markers, and with it drc (40 judged markers) and lvs (70 shorts); hold misses of up to 5.3 ps (87 endpoints at FF, 7 at SS), the worst all at scan inputs, which the ECO stage (being run for the first time) is meant to mend; slew over 320 ps on 66 pins of the bank read-mux nets; three scan inputs with no port buffer; the shift mode's own clock report, which OpenSTA cannot time through gates held open; and the hand-off views. The markers of r06 lie in the logic, over AO221 and other complex AND-OR cells far beyond their share of area, not in the SRAM pin channels that r05 suspected. A `make signoff` on this commit runs every stage from the floorplan, since the scan swap and outline changed after r06.
+What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4, frozen; the testbench with twelve runs, all passing, and coverage in CI; the flow from synthesis to GDS on the designed L floorplan, with the power grid, pins, scan chains, balanced SLVT clock trees and repaired timing; on the r06 layout, sign-off's equivalence, gate-level simulation, crossings, structure, placement, macros, grid, power, IR drop, parasitics, corners and clock checks, and the own checks of clock skew and insertion (func mode), Gray pointers, elastic-buffer reads, SLVT share, utilization, scan shift and four-state reset. What is open (see `signoff/pending` and run r06): detailed routing, which takes 40 to 50 minutes an iteration and was stopped after two with 1,937 markers, and with it drc (40 judged markers) and lvs (70 shorts); hold misses of up to 5.3 ps (87 endpoints at FF, 7 at SS), the worst all at scan inputs, which the ECO stage's hold repair mended (+2.0 ps with 351 buffers) on a copy of the routed database before its reroute, a full first routing iteration, was stopped for time; slew over 320 ps on 66 pins of the bank read-mux nets; three scan inputs with no port buffer; the shift mode's own clock report, which OpenSTA cannot time through gates held open; and the hand-off views. The markers of r06 lie in the logic, over AO221 and other complex AND-OR cells far beyond their share of area, not in the SRAM pin channels that r05 suspected. A `make signoff` on this commit runs every stage from the floorplan, since the scan swap and outline changed after r06.
 
 ## RTL freeze
 
