@@ -134,7 +134,7 @@ Sign-off
      - every item passes; each failed only on its pending row from r05 (``nothing fails under the pending row``), and those rows are gone. IR drop 1.86% on VSS and 1.75% on VDD against 3%; power 100.7 mW on the workload at TT; clock-pin slew at most 44.7 ps against 60
    * - sdc
      - fail
-     - the scan ports have budgets in the functional SDC (0.4 to 1.6 ns) but no ``[[timing.port]]`` entry; the configuration states them from commit 422c841
+     - the scan ports have budgets in the functional SDC (0.4 to 1.6 ns) but no ``[[timing.port]]`` entry; the configuration states them from commit 422c841, and ``signoff run --only sdc`` on the same layout, with the shift SDC of commit 33119f5, then passes 27 of 27 items
    * - slack
      - open
      - func setup +41.9 ps; func hold -5.3 ps at SS (7 endpoints), -0.2 ps at TT (1) and -2.8 ps at FF (87), the 30 worst at each corner all at scan inputs; shift hold -216 ps from hresetn into ``u_ahb_bridge/u_hreset_sync``, a core_clk register, and removal -38 ps from rx_rst0_n, because the shift SDC lacked the functional mode's hold exception on the asynchronous resets
