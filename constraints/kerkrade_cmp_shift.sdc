@@ -39,20 +39,20 @@ set_load 10 [all_outputs]
 # arrival of its own domain.
 source /opt/signoff/sdc.tcl
 
-# core_clk: trigger, core reset, five chains and the test controls
+# core_clk: trigger, five chains and the test controls
 set outside [at_mean_arrival core_clk]
-set inputs [get_ports {core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set outputs [get_ports {trig_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# rx_clkN: lane N, its reset and chain 5 + N
+# rx_clkN: lane N and chain 5 + N
 foreach lane {0 1 2 3} {
   set chain [expr {5 + $lane}]
   set outside [at_mean_arrival rx_clk$lane]
-  set inputs [get_ports [list lane${lane}_data* lane${lane}_marker rx_rst${lane}_n "scan_in\[$chain\]"]]
+  set inputs [get_ports [list lane${lane}_data* lane${lane}_marker "scan_in\[$chain\]"]]
   set outputs [get_ports "scan_out\[$chain\]"]
   set_input_delay {*}$outside -max 4000 $inputs
   set_input_delay {*}$outside -min 0 $inputs
@@ -60,9 +60,9 @@ foreach lane {0 1 2 3} {
   set_output_delay {*}$outside -min 0 $outputs
 }
 
-# hclk: AHB-Lite, its reset and chain 9
+# hclk: AHB-Lite and chain 9
 set outside [at_mean_arrival hclk]
-set inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[9]}]
+set inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[9]}]
 set outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[9]}]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
@@ -70,13 +70,14 @@ set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Asynchronous resets
-# The tester holds every reset inactive while shifting. Each reset asserts
-# asynchronously at its synchronizer, as in the functional mode, so it gets
-# no hold or removal check. The functional mode's 900 ps bound is not set
-# here: the tester's 4 ns input delay already bounds the path. Without this
-# the first routed layout read hresetn against u_ahb_bridge/u_hreset_sync, a
-# core_clk register, 216 ps short of hold (r06).
+# The tester holds every reset inactive while shifting. As in the functional
+# mode, each reset asserts asynchronously at its synchronizer, so it has no
+# input delay, the crossing bound from the port, and no hold or removal
+# check. Timed against the tester's clocks instead, the first routed layout
+# read hresetn against u_ahb_bridge/u_hreset_sync, a core_clk register,
+# 216 ps short of hold (r06).
 set reset_inputs [get_ports {core_rst_n rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n hresetn}]
+set_max_delay -ignore_clock_latency 900 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Crossings
