@@ -164,7 +164,12 @@ against the tester's 4 ns input delay: a rerun of slack failed 8,468
 endpoints at every corner (``setup/shift/SS: -4.2331 ns``). Without the bound
 (commit 33119f5), ``signoff run --only slack --record`` on the same layout
 leaves only the scan input hold misses, the same in both modes, and
-``hold_slack_ns`` becomes -0.0053::
+``hold_slack_ns`` becomes -0.0053. CI's early run then failed the constrained
+check on that version (``6 ports are timed against a clock for setup, with
+hold cut``), so commit 67ad05f gives the resets the functional mode's
+treatment in full: no input delay, the 900 ps bound from the port, no hold
+check. The early run passes sdc, constrained and exceptions with it, and a
+rerun of slack on the r06 layout gives the same figures::
 
    OPEN  slack        36 of 42 items passed, 429 s
            fail hold/func/SS: -0.005255 ns (at least 0), u_window/window_word_q[1]$_SDFF_PN0_/QN to u_deskew/g_store[2].u_skew_store/g_entry[3].entry_q[38]$_DFF_P_/SI; 7 of 26722 endpoints miss

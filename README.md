@@ -18,7 +18,7 @@ The block is **not signed off**. The third full pass (run r06 in `runs/`) routed
 | trigger latency from the last mismatching word leaving deskew | 7 core cycles | 6 by design, held at 7 or less | RTL assertion, evaluated in every bench run |
 | resync decision to first compare result | 6 core cycles | 4 by design, held at 6 or less | RTL assertion, evaluated in every bench run |
 | core_clk setup slack at placement | -50 ps or better | +43.7 ps | r05 |
-| core_clk setup and hold, extracted | 0 or better | setup +41.9 ps; hold -2.8 ps at FF (87 endpoints), -5.3 ps at SS (7), -0.2 ps at TT (1), the same in both modes, the 30 worst at each corner all at scan inputs; no ECO run (hold not met) | r06, `signoff run --only slack` with the shift SDC of commit 33119f5 |
+| core_clk setup and hold, extracted | 0 or better | setup +41.9 ps; hold -2.8 ps at FF (87 endpoints), -5.3 ps at SS (7), -0.2 ps at TT (1), the same in both modes, the 30 worst at each corner all at scan inputs; no ECO run (hold not met) | r06, `signoff run --only slack` with the shift SDC of commit 67ad05f |
 | rx_clk and hclk setup and hold, extracted | 0 or better | counted in the line above; rx_clk and hclk setup slack is 0.8 ns or more | r06, `signoff run` slack |
 | core_clk skew and insertion delay | 80 ps, 350 ps | 44.0 ps and 312.5 ps register mean (SS), 48.9 ps and 201.6 ps (FF), func mode | r06, `scripts/run_check clock_report` with sign-off's SPEF |
 | rx_clk skew and insertion delay | 80 ps, 350 ps | 19.3 to 23.4 ps, latest register 194.8 to 218.0 ps (SS); the shift mode's report fails for a tool reason (`signoff/pending`) | r06, `scripts/run_check clock_report` |
@@ -33,7 +33,7 @@ The block is **not signed off**. The third full pass (run r06 in `runs/`) routed
 | detailed routing | no marker | 1,937 markers after two of thirty iterations (39 and 48 min at ten threads) | r06 |
 | static IR drop per rail | 3% | 1.86% VSS, 1.75% VDD | r06, `signoff run` ir |
 | power on the workload | none set | 100.7 mW (TT) | r06, `signoff run` power |
-| sign-off in `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL: 12 checks pass (among them equiv, gatesim, crossings, rtl, bench, coverage, mutants, exceptions, constrained); placement, macros, grid, antenna, power, ir, corners, parasitics, clocks and goals pass every item but failed on pending rows left from r05, which are gone; sdc failed on the scan ports' budgets, and with the configuration of commit 422c841 and the shift SDC of 33119f5 passes 27 of 27 in a rerun on the same layout; routing, drc, lvs, slack and electrical open | r06, `signoff run` |
+| sign-off in `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL: 12 checks pass (among them equiv, gatesim, crossings, rtl, bench, coverage, mutants, exceptions, constrained); placement, macros, grid, antenna, power, ir, corners, parasitics, clocks and goals pass every item but failed on pending rows left from r05, which are gone; sdc failed on the scan ports' budgets, and with the configuration of commit 422c841 and the shift SDC of 33119f5 passes 27 of 27 in a rerun on the same layout (and with that of 67ad05f in CI's early run); routing, drc, lvs, slack and electrical open | r06, `signoff run` |
 
 What is closed: the specification, interface specification and review table; the whole RTL at `SLIP` = 4, frozen; the testbench with twelve runs, all passing, and coverage in CI; the flow from synthesis to GDS on the designed L floorplan, with the power grid, pins, scan chains, balanced SLVT clock trees and repaired timing; on the r06 layout, sign-off's equivalence, gate-level simulation, crossings, structure, placement, macros, grid, power, IR drop, parasitics, corners and clock checks, and the own checks of clock skew and insertion (func mode), Gray pointers, elastic-buffer reads, SLVT share, utilization, scan shift and four-state reset. What is open (see `signoff/pending` and run r06): detailed routing, which takes 40 to 50 minutes an iteration and was stopped after two with 1,937 markers, and with it drc (40 judged markers) and lvs (70 shorts); hold misses of up to 5.3 ps (87 endpoints at FF, 7 at SS), the worst all at scan inputs, which the ECO stage's hold repair mended (+2.0 ps with 351 buffers) on a copy of the routed database before its reroute, a full first routing iteration, was stopped for time; slew over 320 ps on 66 pins of the bank read-mux nets; three scan inputs with no port buffer; the shift mode's own clock report, which OpenSTA cannot time through gates held open; and the hand-off views. The markers of r06 lie in the logic, over AO221 and other complex AND-OR cells far beyond their share of area, not in the SRAM pin channels that r05 suspected. A `make signoff` on this commit runs every stage from the floorplan, since the scan swap and outline changed after r06.
 
