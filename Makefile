@@ -7,6 +7,10 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Detailed routing takes most of a pass and runs alone, on 14 threads
+ROUTE_CORES ?= 14
+# The routed-database ECO costs another full detailed-routing pass
+ECO ?= 1
 BUILD     ?= build/flow
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -90,20 +94,22 @@ cts: place
 	  $(call orfs_stage,cts) do-cts)
 
 route: cts
-	$(call run_stage,route,cts,$(ROUTE_INPUTS),$(DONT_USE_BASE),\
+	$(call run_stage,route,cts,$(ROUTE_INPUTS),$(DONT_USE_BASE) cores=$(ROUTE_CORES),\
 	  rm -f $(RESULTS)/5_* && \
-	  $(call orfs_stage,route) do-route && \
+	  $(call orfs_stage,route) do-route NUM_CORES=$(ROUTE_CORES) && \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_unrepaired.odb)
 
 # Post-route timing ECO on the routed database (flow/eco.tcl)
 eco: route
-	$(call run_stage,eco,route,$(ECO_INPUTS),$(DONT_USE_BASE),\
+	$(call run_stage,eco,route,$(ECO_INPUTS),$(DONT_USE_BASE) cores=$(ROUTE_CORES),\
 	  $(call orfs_stage,route) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  $(call orfs_stage,route) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco)
+	  $(call orfs_stage,route) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco NUM_CORES=$(ROUTE_CORES))
 
-# Fill, final report, GDS and a picture of the routed layout
-final: eco
-	$(call run_stage,final,eco,$(FINAL_INPUTS),$(DONT_USE_BASE),\
+# Fill, final report, GDS and a picture of the routed layout. With ECO=0 it
+# reads the route stage's database as routed.
+FINAL_UPSTREAM := $(if $(filter 1,$(ECO)),eco,route)
+final: $(FINAL_UPSTREAM)
+	$(call run_stage,final,$(FINAL_UPSTREAM),$(FINAL_INPUTS),$(DONT_USE_BASE),\
 	  rm -f $(RESULTS)/6_* && \
 	  $(call orfs_stage,final) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
 	  $(call orfs_stage,final) run RUN_SCRIPT=$(FLOW_DIR)/final_stage.tcl RUN_LOG_NAME_STEM=6_report && \

@@ -12,5 +12,7 @@ export POST_GLOBAL_ROUTE_TCL = $(KCMP_FLOW_DIR)/route_report.tcl
 # after the trees. route_report.tcl repairs there instead, with a cap.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# A first pass that ends with markers is still a result to read
-export DETAILED_ROUTE_END_ITERATION = 30
+# Iterations 0 to 2 each reroute the whole die, 39 and 48 min at ten threads
+# in r06, and the later ones only the regions with markers. Four iterations
+# fit a pass into a working session; what markers remain is a result to read.
+export DETAILED_ROUTE_END_ITERATION = 3

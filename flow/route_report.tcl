@@ -23,14 +23,33 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_scan_in.rpt]
 estimate_parasitics -global_routing
 
-# The hold repair gains nothing after about 480 iterations and 716 buffers
-# on this design (TNS flat at -88 ps while it adds a buffer an iteration,
-# 10 s each, r05). -max_iterations does not bound the hold loop, so a cap of
-# 1% (about 690 buffers) stops it there, and the routed ECO mends the rest.
+# The hold repair stalls on a few scan input pins and then adds a buffer an
+# iteration with no gain, 10 s each (r05 at -10.5 ps, the r07 trial at
+# +1.55 ps from its 370th iteration on). -max_iterations does not bound the
+# hold loop, so it runs in rounds of at most 0.1% more buffers, ten rounds
+# at most, and stops after a round that gains under 0.1 ps. Reaching a
+# round's cap is an error (RSZ-0060) that keeps what was inserted.
+proc kcmp_worst_hold {} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
-  utl::warn FLW 981 "Hold repair at global route stopped: $message"
+set hold_before [kcmp_worst_hold]
+for {set round 0} {$round < 10 && $hold_before < 5.0} {incr round} {
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 0.1 -verbose} message]} {
+    utl::info FLW 981 "Hold repair round $round stopped: $message"
+  }
+  set hold_after [kcmp_worst_hold]
+  utl::info FLW 983 [format "Hold repair round %d: worst hold %.2f ps to %.2f ps" $round $hold_before $hold_after]
+  if {$hold_after - $hold_before < 0.1} break
+  set hold_before $hold_after
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair.rpt]
