@@ -122,8 +122,10 @@ final: $(FINAL_UPSTREAM)
 SIGNOFF_CONFIG ?= signoff/kerkrade_cmp.toml
 SIGNOFF_OUT    ?= build/signoff/kerkrade_cmp
 SIGNOFF_JOBS   ?= 8
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS   ?=
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 OWN_ODB ?= $(RESULTS)/6_final.odb
