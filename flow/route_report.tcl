@@ -39,7 +39,11 @@ proc kcmp_worst_hold {} {
   }
   return $worst
 }
+# Slew with a margin: r06 left 66 pins of the bank read-mux nets (up to 130
+# loads) at 369 ps against the 320 ps limit once extracted, and the stock
+# repair_design of this stage is skipped with the rest of its repair.
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set hold_before [kcmp_worst_hold]
 for {set round 0} {$round < 10 && $hold_before < 5.0} {incr round} {

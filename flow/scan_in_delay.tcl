@@ -1,7 +1,8 @@
 # Delay on the scan input paths to the chain heads
-# Each scan input reaches its chain's first scan input pin through a buffer
-# or two. Where that path misses hold at the fast corner, buffers are added
-# in front of the pin, one a round, until it has the margin below.
+# Each scan input reaches its chain's first scan input pin through a port
+# buffer and delay buffers. Where that path misses hold at the fast corner,
+# buffers are added in front of the pin, one a round, until it has the
+# margin below.
 if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
 source [file join $::env(KCMP_FLOW_DIR) delay_buffer.tcl]
 
@@ -46,6 +47,21 @@ foreach bterm [$block getBTerms] {
   }
   dict set heads [$bterm getName] $head
 }
+
+# Port buffers
+# Stitching joins a scan input port straight to its chain head. Each such
+# port gets a buffer at its pin, as buffer_ports gave the functional inputs.
+set port_buffers 0
+dict for {port head} $heads {
+  set bterm [$block findBTerm $port]
+  if {[$head getNet] ne [$bterm getNet]} continue
+  set buffer [insert_delay_buffer $head [$db findMaster $scan_in_cell] scan_in_port_$port_buffers]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr port_buffers
+}
+utl::info FLW 986 "Scan input port buffers: $port_buffers"
+estimate_parasitics $::scan_in_parasitics
 
 set added 0
 for {set round 0} {$round < $scan_in_rounds} {incr round} {
