@@ -136,7 +136,8 @@ own-checks:
 	for check in clock_report gray_report eb_read_report slvt_share outline_check; do \
 	  scripts/run_check $$check $(OWN_ODB) || status=1; \
 	done; \
-	KCMP_SDC_FILE=$(abspath constraints/kerkrade_cmp_shift.sdc) scripts/run_check clock_report $(OWN_ODB) || status=1; \
+	KCMP_SDC_FILE=$(abspath constraints/kerkrade_cmp_shift.sdc) KCMP_FREE_PORTS="test_mode scan_en" \
+	  scripts/run_check clock_report $(OWN_ODB) || status=1; \
 	$(PYTHON_EXE) scripts/scan_shift_check.py --odb $(OWN_ODB) --chains $(REPORTS)/scan_chains.txt || status=1; \
 	scripts/four_state_check || status=1; \
 	echo "own checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; exit $$status

@@ -79,6 +79,17 @@ foreach port $clock_ports {
 }
 read_sdc $::env(KCMP_SDC_FILE)
 
+# Ports freed from the SDC's case analysis (KCMP_FREE_PORTS). OpenSTA passes
+# no edge through an ICG whose SE is held at 1, as the shift mode holds it
+# through test_mode, so the shift-mode clock report frees test_mode and
+# scan_en. A tree's delays do not depend on either.
+if {[info exists ::env(KCMP_FREE_PORTS)] && $::env(KCMP_FREE_PORTS) ne ""} {
+  foreach port $::env(KCMP_FREE_PORTS) {
+    unset_case_analysis [get_ports $port]
+  }
+  puts "Case analysis removed from: $::env(KCMP_FREE_PORTS)"
+}
+
 # Parasitics: placement estimate before routing, the extracted SPEF after
 if {$routed} {
   set variable KCMP_SPEF_[string toupper $corner]
