@@ -12,7 +12,8 @@ export POST_GLOBAL_ROUTE_TCL = $(KCMP_FLOW_DIR)/route_report.tcl
 # after the trees. route_report.tcl repairs there instead, with a cap.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Iterations 0 to 2 each reroute the whole die, 39 and 48 min at ten threads
-# in r06, and the later ones only the regions with markers. Four iterations
-# fit a pass into a working session; what markers remain is a result to read.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Iterations 0 to 2 each reroute the whole die (29, 39 and 25 min at
+# fourteen threads in r08) and the later ones only the regions with markers.
+# r08 stopped after four with 21 markers, the fourth having taken 910 to 21
+# in 13 min, so eight bound the pass while leaving room to clear them.
+export DETAILED_ROUTE_END_ITERATION = 7

@@ -24,7 +24,7 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_
 estimate_parasitics -global_routing
 
 # The hold repair stalls on a few scan input pins and then adds a buffer an
-# iteration with no gain, 10 s each (r05 at -10.5 ps, the r07 trial at
+# iteration with no gain, 10 s each (r05 at -10.5 ps, r06's SDFHx2 trial at
 # +1.55 ps from its 370th iteration on). -max_iterations does not bound the
 # hold loop, so it runs in rounds of at most 0.1% more buffers, ten rounds
 # at most, and stops after a round that gains under 0.1 ps. Reaching a
