@@ -72,3 +72,12 @@ Area is standard-cell area without taps and fill.
      - 0
      - 1,937 router markers after two iterations; 40 judged drc markers, 70 lvs shorts
      - 9,629.7 (sign-off)
+   * - ``r08_clean_pass.rst``
+     - 3145246 (synthesis to placement), 9610947 (clock trees to sign-off)
+     - ``make signoff ECO=0`` from a clean checkout, to GDS and a whole sign-off run (SIGNOFF OPEN, 23 checks pass)
+     - +67.3 (sign-off, extracted), +4.2 (global route, repaired), +37.0 (after CTS), +26.7 (placement)
+     - 0
+     - -1.9 (TT, 2 endpoints), -1.8 (FF, 2), sign-off; +1.0 after global-route repair
+     - 0
+     - 21 router markers after four iterations; 1 judged drc marker, 4 lvs shorts
+     - 9,826.5 (sign-off)
