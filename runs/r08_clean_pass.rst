@@ -8,14 +8,14 @@ clock gates. The checkout was cloned into a folder of its own, with
 
    make signoff ECO=0 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record
 
-Synthesis, floorplan and placement ran at commit 3145246 and the later
-stages at commit 9610947, which changes only the route stage's scripts, the
-Makefile's own-checks target and the timing checks' setup, none of them an
-input of the earlier stages. Every stage ran on eight threads and the route
+Synthesis, floorplan and placement ran at commit 3145246. The clone was
+fast-forwarded to commit 9610947 before the route stage began; that commit
+changes only the route stage's scripts, the Makefile's own-checks target and
+the timing checks' setup, none of them an input of the earlier stages, so
+the stage stamps match a checkout of 9610947. Every stage ran on eight threads and the route
 stage on fourteen (``ROUTE_CORES``). Detailed routing ran four iterations
 (``DETAILED_ROUTE_END_ITERATION = 3``), the three that reroute the whole die
-and one over the markers, since r06 took 39 and 48 minutes for each of its
-first two. ``ECO=0`` leaves out the ECO stage, whose reroute is another full
+and one over the markers, since r06's first two took 39 and 48 minutes. ``ECO=0`` leaves out the ECO stage, whose reroute is another full
 pass of the router; the final stage then reads the route stage's database.
 
 Changes since r06
