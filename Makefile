@@ -49,7 +49,8 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pi
 PLACE_INPUTS     = flow/place.mk flow/mux_channels.tcl flow/place_repair.tcl flow/scan_enable_tree.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_sram_clocks.tcl flow/cts_repair.tcl \
                    flow/cts_timing.tcl $(wildcard flow/scan_stitch.tcl)
-ROUTE_INPUTS     = flow/route.mk flow/route_global.tcl flow/route_report.tcl flow/scan_in_delay.tcl flow/delay_buffer.tcl
+ROUTE_INPUTS     = flow/route.mk flow/route_global.tcl flow/route_report.tcl flow/route_hold_margin.tcl flow/scan_in_delay.tcl \
+                   flow/delay_buffer.tcl
 ECO_INPUTS       = flow/eco_extract.tcl flow/eco.tcl flow/hold_endpoints.tcl flow/delay_buffer.tcl flow/cts_timing.tcl
 FINAL_INPUTS     = flow/final.mk flow/final_stage.tcl flow/final_layer_rc.tcl flow/final_report.tcl scripts/layout_image.tcl
 

@@ -63,3 +63,7 @@ global_connect
 
 estimate_parasitics -global_routing
 kcmp_timing_summary 5_1_grt
+
+# Hold margin for the detailed router, then the summary that the router starts from
+source [file join $::env(KCMP_FLOW_DIR) route_hold_margin.tcl]
+kcmp_timing_summary 5_1_grt_margin
