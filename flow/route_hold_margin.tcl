@@ -10,7 +10,9 @@
 #
 # Each endpoint under its class's margin at either corner gets a delay buffer
 # in front of its pin while its setup slack at the slow corner is 40 ps or
-# more, in rounds with the global routes brought up to date in between.
+# more, in rounds with the global routes brought up to date in between. This
+# is the route stage's only hold repair, so a round can meet misses of 30 ps
+# and more after the clock trees, each round adding a buffer.
 if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
 source [file join $::env(KCMP_FLOW_DIR) delay_buffer.tcl]
 
@@ -18,7 +20,7 @@ set margin_macro 19.0
 set margin_cross 17.0
 set margin_other 6.0
 set margin_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set margin_rounds 4
+set margin_rounds 6
 set margin_buffer_limit 3000
 
 proc route_margin {endpoint startpoint} {
