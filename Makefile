@@ -161,9 +161,13 @@ ci:
 	scripts/ci_steps.sh
 
 # Equivalence proof of the resync survivor of sign-off's mutant draw, with a
-# wrong mutant that must fail it. PROOF_WORK sets the run folder.
+# wrong mutant that must fail it, and the proofs of the timestamp and LOG_COUNT
+# counters, with wrong counters that must fail them. PROOF_WORK sets the run folder.
 proof:
-	scripts/resync_mutant_proof $(if $(PROOF_WORK),--work $(PROOF_WORK))
+	@status=0; \
+	scripts/resync_mutant_proof $(if $(PROOF_WORK),--work $(PROOF_WORK)) || status=1; \
+	scripts/counter_proof $(if $(PROOF_WORK),--work $(PROOF_WORK)/counters) || status=1; \
+	exit $$status
 
 # Synthesis through global placement, with the constraint, macro and supply checks
 ci-place: floorplan

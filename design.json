@@ -103,16 +103,16 @@
     "plusargs": [
       "+test=workload",
       "+test=skew8",
-      "+test=skew14",
-      "+test=slips",
-      "+test=trigger",
+      "+test=skew14,lost_marker",
+      "+test=slips,enable",
+      "+test=trigger,rearm",
       "+test=settle",
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_lane",
       "+test=reset_all",
-      "+test=wander"
+      "+test=wander,timestamp"
     ]
   },
   "spec": "doc/specification.rst",

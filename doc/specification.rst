@@ -1057,7 +1057,12 @@ the registers with the reference model written from this specification. It
 runs on RTL and on the netlists, at the built ``SLIP``, which it reads from
 the ``PARAMETERS`` register. It drives the ports only, so rules about internal
 timing (the two latency limits, the stream buffer range) are held by RTL
-assertions, which every run evaluates. Run names are given as ``test=NAME``.
+assertions, which every run evaluates. Tests are selected as ``test=NAME``.
+Sign-off takes at most twelve runs, so a run may name two tests separated by
+a comma. They run one after the other in one simulation, each from a full
+reset and with its own checks. The last four tests below share a run with a
+related one: ``skew14,lost_marker``, ``slips,enable``, ``trigger,rearm`` and
+``wander,timestamp``.
 
 .. list-table::
    :header-rows: 1
@@ -1135,6 +1140,39 @@ assertions, which every run evaluates. Run names are given as ``test=NAME``.
      - sustained ±1-word wander with no sample lost, then a fast lane until
        it overflows: status bit, restart, clear
      - S3, overflow
+   * - ``enable``
+     - ``CTRL.enable`` cleared once in each of 32 core cycles around a
+       resync's decision, with a search that opens at the first word after
+       the settling interval and triggers on its last sample. The outcomes
+       (nothing logged, the resync alone, both) come in that order, the
+       resync alone over exactly the 13 words between the two decisions,
+       with no ``trig_pulse`` or log entry after the write ends, ``STATUS``
+       waiting and ``BASE`` at ``START`` after the next start. Then
+       ``CTRL.enable`` set once in each of the 32 core cycles up to 8 cycles
+       before a marker leaves the deskew stage, with the next marker 128
+       words later: the compare starts at the first marker from the spacing
+       of Compare start on, within one cycle, and an earlier marker is
+       compared with nothing
+     - compare start, ``CTRL.enable`` where requests meet
+   * - ``rearm``
+     - ``COMMAND`` = 3 (rearm and clear) once in each of 32 core cycles,
+       from 27 cycles before ``trig_pulse`` to 4 after it. ``STATUS`` shows
+       triggered, then triggered and armed, then armed, in that order and
+       never neither
+     - ``COMMAND.rearm`` and ``COMMAND.clear`` where requests meet
+   * - ``lost_marker``
+     - no marker on any lane, then markers on three lanes only, each lane in
+       turn, with mismatching samples. ``STATUS`` reads 0, then shows an
+       alignment error, set again at the next marker after a clear, with the
+       compare waiting and not aligned. Nothing triggers, ``LOG_COUNT`` and
+       ``RESYNC_COUNT`` stay 0, and four markers then start the compare
+     - alignment error
+   * - ``timestamp``
+     - about 34,000 core cycles with triggers at samples 0xFFFF, 0x18002,
+       0x1FFFF and 0x21004 and resyncs from 0x10200 and 0x20200, so that
+       bit 16 sets and bit 17 takes its carry in ``trig_timestamp``, the
+       ``TRIG_TIME`` registers and the log. Higher bits are proved
+     - trigger timestamp, log entry
 
 The bench's AHB-Lite master samples the slave's outputs 50 ps before each
 rising hclk edge. In every run it flags ``ahb_hreadyout`` low while no
@@ -1142,14 +1180,26 @@ transfer is in its data phase. That includes the first edge after ``hresetn``
 rises, because the data phase then belongs to the IDLE that the bus drives
 during reset, which AHB-Lite answers without wait states.
 
-The bench does not time control writes against the stream, so the rules that
-``CTRL.enable`` cleared stops the compare at once and that a rearm in the
-cycle of a trigger leaves the unit armed are not tested, nor are a disable in
-mid-search, the marker spacing after ``CTRL.enable``, timestamp bits above 16,
-``LOG_COUNT`` wrapping and a lane whose marker never comes. Two checks stand
-outside the bench: a four-state simulation in Icarus in which no control
-output is unknown after reset, and a shift simulation through every scan
-chain.
+A control write crosses into core_clk through the bridge, whose wait states
+are free, so the bench cannot see the core cycle in which it takes effect.
+The tests ``enable`` and ``rearm`` therefore place one write in each core
+cycle across the event under test and read the outcome of each. Since hclk
+runs at a quarter of core_clk in a fixed phase, every write takes the same
+number of cycles from its address phase to its effect, so ordering the writes
+by address phase against ``trig_pulse``, or against a marker's exit from the
+deskew stage six cycles before a trigger on that word would come, orders them
+by the cycle in which they land. The outcome must never step back along that
+order, and every outcome that the interface specification allows must be
+seen. Two bounds hold for any bridge delay and are checked as well: a write
+takes effect after its address phase and before its data phase ends. The
+marker spacing needs the landing cycle itself, which ``enable`` takes from
+its first sweep as the edge of the last ``trig_pulse`` that a disable lets
+through. One cycle either way is allowed, because "at once" and "is set" may
+each be read one edge apart.
+
+Two checks stand outside the bench: a four-state simulation in Icarus in
+which no control output is unknown after reset, and a shift simulation
+through every scan chain.
 
 Sign-off's mutant draw (seed default) on the frozen RTL left two survivors
 in control logic. One inverts ``test_mode`` in lane 1's reset synchronizer
@@ -1179,6 +1229,23 @@ mutant, on the whole block and on its cone, stop undecided at their CPU
 limit of about 20 s. ``make proof`` repeats the proof and the run without
 ``match_start`` on the current ``cmp_resync``, and fails unless the survivor
 is proved to leave every output unchanged and the other mutant is caught.
+
+No run can take the 48-bit timestamp or the 32-bit ``LOG_COUNT`` to its wrap,
+so ``make proof`` also proves both counters (SymbiYosys on smtbmc z3, a few
+seconds each). Every register starts free, so a count just below its wrap is
+a start state. The first proof holds ``cmp_resync`` and ``cmp_trigger`` and
+shows that every ``trig_pulse`` carries in ``trig_timestamp[47:2]`` the index
+of its word as Compare start counts it, with the unit's word count taken as
+that index in the first cycle. Three helper assertions on the count and its
+copies in the candidate and decision registers make the proof inductive. The
+second holds ``cmp_event_log`` and shows that ``LOG_COUNT`` steps by one,
+modulo 2^32, at each log write and at no other time, and that the write goes
+to entry ``LOG_COUNT mod 256``. Each must fail on a copy whose counter drops
+a carry (the word count into its bit 30, ``LOG_COUNT`` into bit 16), the first
+at the trigger port in a bounded run without the helpers. Reset is left to
+the bench, and the search start register that carries ``t0`` into the log,
+``RESYNC_COUNT`` and the ``TRIG_TIME`` register wiring are not covered by the
+proofs.
 
 The floorplan, clock and power items (R7, R8, R9) are covered by flow checks,
 listed in the Kerkrade-CMP design review.

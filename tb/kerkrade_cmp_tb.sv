@@ -349,6 +349,15 @@ module kerkrade_cmp_tb;
     endcase
   endfunction
 
+  function automatic void lane_steady(int lane);
+    case (lane)
+      0: u_lane0.steady(2 * core_period);
+      1: u_lane1.steady(2 * core_period);
+      2: u_lane2.steady(2 * core_period);
+      default: u_lane3.steady(2 * core_period);
+    endcase
+  endfunction
+
   function automatic void lane_period(int lane, realtime period);
     case (lane)
       0: u_lane0.period = period;
@@ -2268,10 +2277,637 @@ module kerkrade_cmp_tb;
       finish_checks();
     endtask
 
+    //--------------------------------------------------------------------------
+    // control writes placed against the stream
+
+    // first rising hclk edge at or after a time
+    function automatic realtime hclk_edge_from(realtime target);
+      realtime first;
+      realtime period;
+      longint  count;
+      period = 4.0 * core_period;
+      first = hclk_phase + 2.0 * core_period;
+      if (target <= first) return first;
+      count = longint'((target - first) / period - 0.5);
+      while (first + count * period < target - 0.001) count++;
+      return first + count * period;
+    endfunction
+
+    // A write whose address phase is sampled at the first hclk edge at or after the
+    // target time. The core takes it after that edge and before the edge that ends the
+    // data phase, and both edges are returned.
+    task automatic write_at(logic [15:0] address, logic [31:0] value, realtime target,
+                            output realtime address_edge, output realtime end_edge);
+      logic [31:0] rdata;
+      bit          error;
+      address_edge = hclk_edge_from(target);
+      if ($realtime > address_edge - 6.0 * core_period) begin
+        fail($sformatf("write to %h meant for %0.1f ns issued at %0.1f ns (stimulus)", address, address_edge,
+                       $realtime));
+        address_edge = hclk_edge_from($realtime + 6.0 * core_period);
+      end
+      // one hclk period and a half ahead: the master drives the address after the next
+      // edge, and the slave samples it at the one after
+      #(address_edge - 6.0 * core_period - $realtime);
+      access(1'b1, address, value, rdata, error);
+      end_edge = $realtime - u_ahb.drive_delay;
+      if (error) fail($sformatf("write of %h to %h got ERROR", value, address));
+    endtask
+
+    // core_clk edge at which trig_pulse rose for observed trigger i
+    function automatic realtime pulse_edge(int i);
+      return observed[i].time_ns - 0.5 * core_period;
+    endfunction
+
+    function automatic bit same_time(realtime a, realtime b);
+      return (a - b < 0.01) && (b - a < 0.01);
+    endfunction
+
+    // Sort the events of a sweep by their place against the stream, in core cycles,
+    // and check that the outcome never steps back, that neighbouring places are one
+    // cycle apart, and that the sweep starts and ends with the given outcomes.
+    function automatic void order_sweep(string name, real place [$], int outcome [$], int first_outcome,
+                                        int last_outcome, output int order [$]);
+      order.delete();
+      foreach (place[i]) order.push_back(i);
+      for (int i = 1; i < order.size(); i++)
+        for (int j = i; j > 0 && place[order[j]] < place[order[j - 1]]; j--) begin
+          int swap;
+          swap = order[j];
+          order[j] = order[j - 1];
+          order[j - 1] = swap;
+        end
+      for (int i = 1; i < order.size(); i++) begin
+        if (place[order[i]] - place[order[i - 1]] > 1.01)
+          fail($sformatf("%s: no event between %0.1f and %0.1f cycles (stimulus)", name, place[order[i - 1]],
+                         place[order[i]]));
+        if (outcome[order[i]] < outcome[order[i - 1]])
+          fail($sformatf("%s: outcome %0d at %0.1f cycles after outcome %0d at %0.1f", name, outcome[order[i]],
+                         place[order[i]], outcome[order[i - 1]], place[order[i - 1]]));
+      end
+      if (order.size() == 0 || outcome[order[0]] != first_outcome || outcome[order[$]] != last_outcome)
+        fail($sformatf("%s: the sweep does not reach from outcome %0d to outcome %0d (stimulus)", name,
+                       first_outcome, last_outcome));
+    endfunction
+
+    // places where each outcome was seen, for the log
+    function automatic string sweep_summary(real place [$], int outcome [$], int order [$], string names [$]);
+      string text;
+      text = "";
+      foreach (names[k]) begin
+        real low;
+        real high;
+        int  count;
+        count = 0;
+        foreach (order[i]) begin
+          if (outcome[order[i]] != k) continue;
+          if (count == 0) low = place[order[i]];
+          high = place[order[i]];
+          count++;
+        end
+        if (count > 0) text = {text, $sformatf(" %s at %0.1f to %0.1f (%0d);", names[k], low, high, count)};
+      end
+      return text;
+    endfunction
+
+    // A rearm and a sticky clear in one COMMAND write, placed once in each core cycle
+    // from well before a trigger to after it. Before the trigger's cycle the write
+    // leaves STATUS triggered and not armed, after it armed and not triggered, and in
+    // it both, since the rearm takes effect after the trigger and the trigger's sticky
+    // bit wins over the clear. The trigger's cycle is not visible at the ports, so the
+    // writes are ordered by their address phase against trig_pulse: the outcome must
+    // never step back, and some write must show both bits. A write that ends seven
+    // cycles or more before trig_pulse lands before the trigger, and one whose address
+    // phase comes after trig_pulse lands after it.
+    task automatic test_rearm();
+      localparam int SWEEP = 32;
+      localparam int FIRST = -28;
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      longint               victims [$];
+      realtime              calibration;
+      real                  place [$];
+      int                   outcome [$];
+      int                   order [$];
+      int                   both;
+      bring_up(256, int'(seed % 256), 40);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+
+      // a calibration trigger, then one trigger per write, in each phase of hclk
+      stream = new_stream();
+      for (int e = 0; e <= SWEEP; e++) begin
+        longint victim;
+        victim = 1024 * (e + 1) + 4 * (e % 4);
+        stream.follow_to(victim + 1);
+        stream.corrupt(victim, 0);
+        intend(OUTCOME_SEARCH_TRIGGER, victim, victim, 0);
+        victims.push_back(victim);
+      end
+      stream.follow_to(victims[$] + 1200);
+      skews = '{1, 0, 2, 1};
+      launch(stream, skews, 12, 1'b1);
+      wait_triggers(1);
+      calibration = pulse_edge(0);
+      rearm_after(victims[0]);
+
+      for (int e = 1; e <= SWEEP; e++) begin
+        realtime     predicted;
+        realtime     address_edge;
+        realtime     end_edge;
+        realtime     pulse;
+        logic [31:0] value;
+        int          result;
+        predicted = calibration + (victims[e] / 4 - victims[0] / 4) * core_period;
+        write_at(COMMAND, 32'h3, predicted + (FIRST + 4 * ((e - 1) / 4)) * core_period, address_edge, end_edge);
+        wait_triggers(e + 1);
+        pulse = pulse_edge(e);
+        if (!same_time(pulse, predicted))
+          fail($sformatf("trigger %0d at %0.1f ns, predicted %0.1f ns (stimulus)", e, pulse, predicted));
+        read_register(STATUS, value);
+        if (!value[4] && !value[2]) begin
+          fail($sformatf("COMMAND 3 at %0.1f cycles from trig_pulse left STATUS neither triggered nor armed (%h)",
+                         (address_edge - pulse) / core_period, value));
+          result = 0;
+        end else begin
+          result = value[4] ? (value[2] ? 1 : 0) : 2;
+        end
+        if (end_edge <= pulse - 7.0 * core_period && result != 0)
+          fail($sformatf("COMMAND 3 ending %0.1f cycles before trig_pulse armed the unit or cleared the trigger (%h)",
+                         (pulse - end_edge) / core_period, value));
+        if (address_edge >= pulse && result != 2)
+          fail($sformatf("COMMAND 3 sampled %0.1f cycles after trig_pulse did not rearm and clear (%h)",
+                         (address_edge - pulse) / core_period, value));
+        place.push_back((address_edge - pulse) / core_period);
+        outcome.push_back(result);
+        if (value[2]) begin
+          plan_event_t entry;
+          entry.kind = EVENT_REARM;
+          entry.low = victims[e] + 1;
+          entry.high = victims[e] + 1;
+          entry.value = 0;
+          events.push_back(entry);
+          write_register(COMMAND, 32'h2);
+        end else begin
+          control_write(COMMAND, 32'h3, EVENT_REARM, victims[e]);
+        end
+      end
+      wait_sent(victims[$] + 800);
+      close_segment_now();
+      finish_checks(8);
+
+      order_sweep("rearm and clear", place, outcome, 0, 2, order);
+      both = 0;
+      foreach (outcome[i]) if (outcome[i] == 1) both++;
+      if (both == 0) fail("no rearm and clear landed in the cycle of a trigger: STATUS never showed armed and triggered");
+      $display("rearm and clear, address phase against trig_pulse in core cycles:%s",
+               sweep_summary(place, outcome, order, '{"triggered", "armed and triggered", "armed"}));
+    endtask
+
+    // merged word that holds a sample
+    function automatic longint word_of(longint sample);
+      return sample / 4;
+    endfunction
+
+    // when the lane words that hold a sample of this segment had reached every lane port
+    function automatic realtime sample_arrival(longint sample);
+      realtime arrival;
+      arrival = 0.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        realtime at;
+        at = lane_time(lane, marker_index[segment][lane] + sample / 8);
+        if (at > arrival) arrival = at;
+      end
+      return arrival;
+    endfunction
+
+    // CTRL.enable against the stream, in two sweeps.
+    //
+    // A disable is placed once in each core cycle around a resync and a search that
+    // opens as early as the settling interval allows and triggers on its last sample,
+    // so it lands before the resync's decision, in its settling interval, in the search
+    // window, or after the trigger. Whatever it meets, the compare stops at once and
+    // writes no log entry: the outcomes (nothing, the resync, both) never step back,
+    // the resync alone is seen over exactly the words between the two decisions, no
+    // trig_pulse and no log entry comes after the write ends, STATUS shows the compare
+    // waiting, and the next start sets BASE to START.
+    //
+    // An enable is then placed before a marker word, every second core cycle over 32
+    // cycles. The marker counts as the compare start only when it leaves the deskew
+    // stage at least (SLIP+5)/2 + 5 cycles after the enable lands, and an earlier
+    // marker is compared with nothing: the compare then starts at the next marker, 128
+    // words later. Where the write lands is taken from the first sweep, in which the
+    // last trig_pulse let through marks the landing cycle of a CTRL write.
+    task automatic test_enable();
+      localparam int BLOCK = 2048;
+      localparam int DISABLE_SWEEP = 32;
+      localparam int DISABLE_FIRST = -20;
+      localparam int START_SWEEP = 32;
+      localparam int START_FIRST = -40;
+      localparam int START_EVENT = 1536;
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      int                   spacing;
+      int                   start_position;
+      longint               calibration_word;
+      realtime              calibration;
+      longint               searches [$];
+      longint               second_searches [$];
+      int                   amounts [$];
+      longint               first_markers [$];
+      real                  place [$];
+      int                   outcome [$];
+      int                   order [$];
+      int                   moved [$];
+      int                   resync_only;
+      real                  last_let_through;
+      real                  start_place [$];
+      int                   start_outcome [$];
+      realtime              marker_exit;
+      int                   start_order [$];
+      longint               part_two;
+      bring_up(256, int'(seed % 256), 40);
+      start_position = model.start;
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      spacing = (slip + 5) / 2 + 5;
+
+      // block 0 holds a calibration trigger; block b holds resync b-1 and its search
+      stream = new_stream();
+      stream.follow_to(513);
+      stream.corrupt(512, 0);
+      intend(OUTCOME_SEARCH_TRIGGER, 512, 512, 0);
+      for (int e = 0; e < DISABLE_SWEEP; e++) begin
+        longint restart;
+        longint search;
+        longint second;
+        int     amount;
+        restart = BLOCK * (e + 1);
+        stream.follow_to(restart);
+        stream.slip(-stream.shift);
+        stream.marker_words[int'(restart / 8)] = 1'b1;
+        search = restart + 512 + 4 * (e % 4);
+        amount = (e % 4 == 0) ? 1 : (e % 4 == 1) ? -slip : (e % 4 == 2) ? slip : -1;
+        stream.follow_to(search);
+        stream.slip(amount);
+        second = 4 * (word_of(search + 31) + 6);
+        stream.follow_to(second);
+        stream.slip(-slip);
+        stream.follow_to(second + 32);
+        stream.corrupt(second + 31, 1);
+        stream.slip(slip);
+        searches.push_back(search);
+        second_searches.push_back(second);
+        amounts.push_back(amount);
+      end
+
+      // then the start events: markers 512 samples apart, a mismatch 64 samples after
+      // the first and 96 after the second; event 0 calibrates
+      part_two = BLOCK * (DISABLE_SWEEP + 1);
+      for (int e = 0; e <= START_SWEEP; e++) begin
+        longint first;
+        first = part_two + START_EVENT * e + 512;
+        stream.follow_to(first);
+        stream.slip(-first - stream.shift);
+        stream.marker_words[int'(first / 8)] = 1'b1;
+        stream.marker_words[int'((first + 512) / 8)] = 1'b1;
+        stream.follow_to(first + 65);
+        stream.corrupt(first + 64, 0);
+        stream.follow_to(first + 512 + 97);
+        stream.corrupt(first + 512 + 96, 0);
+        first_markers.push_back(first);
+      end
+      stream.follow_to(part_two + START_EVENT * (START_SWEEP + 1) + 1200);
+      skews = '{2, 0, 1, 3};
+      launch(stream, skews, 12, 1'b1);
+
+      wait_triggers(1, 8000);
+      calibration = pulse_edge(0);
+      calibration_word = word_of(512);
+      control_write(CTRL, 32'h0, EVENT_STOP, 512);
+      enable_for_marker(BLOCK, calibration - 6.0 * core_period + (word_of(BLOCK) - calibration_word) * core_period,
+                        spacing);
+
+      // disable sweep
+      for (int e = 0; e < DISABLE_SWEEP; e++) begin
+        longint      restart;
+        realtime     first_pulse;
+        realtime     second_pulse;
+        realtime     address_edge;
+        realtime     end_edge;
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        logic [31:0] count_later;
+        logic [31:0] value;
+        logic [31:0] base_value;
+        int          pulses_before;
+        int          entries;
+        int          moved_base;
+        plan_event_t entry;
+        restart = BLOCK * (e + 1);
+        first_pulse = calibration + (word_of(searches[e] + 31) - calibration_word) * core_period;
+        second_pulse = calibration + (word_of(second_searches[e] + 31) - calibration_word) * core_period;
+        wait_sent(restart + 4 * COMPARE_DELAY + 16);
+        check_base();
+        read_register(LOG_COUNT, count_before);
+        pulses_before = observed.size();
+        write_at(CTRL, 32'h0, first_pulse + (DISABLE_FIRST + 4 * (e / 4)) * core_period, address_edge, end_edge);
+        read_register(STATUS, value);
+        if (value[3:0] != 4'b0001)
+          fail($sformatf("STATUS %h after CTRL.enable was cleared, expected aligned and waiting", value));
+        read_register(LOG_COUNT, count_after);
+        read_register(BASE, base_value);
+        while ($realtime < second_pulse + 24.0 * core_period) @(negedge core_clk);
+        read_register(LOG_COUNT, count_later);
+        if (count_later != count_after)
+          fail($sformatf("LOG_COUNT moved from %0d to %0d after CTRL.enable was cleared", count_after, count_later));
+        entries = int'(count_after - count_before);
+        if (entries < 0 || entries > 2) begin
+          fail($sformatf("%0d log entries in one block", entries));
+          entries = 0;
+        end
+        if (observed.size() - pulses_before != ((entries == 2) ? 1 : 0))
+          fail($sformatf("%0d trigger pulses with %0d log entries", observed.size() - pulses_before, entries));
+        for (int i = pulses_before; i < observed.size(); i++) begin
+          if (pulse_edge(i) >= end_edge)
+            fail($sformatf("trig_pulse %0.1f ns after the write that cleared CTRL.enable ended",
+                           pulse_edge(i) - end_edge));
+          if (!same_time(pulse_edge(i), second_pulse))
+            fail($sformatf("trigger at %0.1f ns, predicted %0.1f ns (stimulus)", pulse_edge(i), second_pulse));
+        end
+
+        // decisions before the address phase stand, decisions after the write's end do not
+        if (address_edge >= first_pulse && entries < 1)
+          fail($sformatf("the resync decided %0.1f cycles before the write was lost",
+                         (address_edge - first_pulse) / core_period + 1));
+        if (end_edge <= first_pulse - core_period && entries > 0)
+          fail($sformatf("the resync decided %0.1f cycles after the write ended was logged",
+                         (first_pulse - core_period - end_edge) / core_period));
+        if (address_edge >= second_pulse && entries < 2)
+          fail($sformatf("the trigger decided %0.1f cycles before the write was lost",
+                         (address_edge - second_pulse) / core_period + 1));
+        if (end_edge <= second_pulse - core_period && entries > 1)
+          fail("the trigger decided after the write that cleared CTRL.enable ended was let through");
+
+        // BASE holds START or the moved base, the move only once the resync is decided
+        moved_base = (base_value == 32'(model.wrap(start_position + amounts[e]))) ? 1 : 0;
+        if (base_value != 32'(start_position) && moved_base == 0)
+          fail($sformatf("BASE reads %0d after CTRL.enable was cleared, expected %0d or %0d", base_value,
+                         start_position, model.wrap(start_position + amounts[e])));
+        if (entries == 0 && moved_base == 1) fail("BASE moved by a resync that was not logged");
+        if (entries == 2 && moved_base == 0) fail("BASE not moved after the resync and the search that followed it");
+        place.push_back((address_edge - first_pulse) / core_period);
+        outcome.push_back(entries);
+        moved.push_back(moved_base);
+
+        // the model stops where the outcome says, which is quiet in every case
+        entry.kind = EVENT_STOP;
+        entry.high = (entries == 0) ? searches[e] - 1 : (entries == 1) ? second_searches[e] - 1 : second_searches[e] + 64;
+        entry.low = entry.high;
+        entry.value = 0;
+        events.push_back(entry);
+        if (entries >= 1) intend(OUTCOME_RESYNC, searches[e] - restart, searches[e] + 31 - restart, amounts[e], 1'b1);
+        if (entries == 2)
+          intend(OUTCOME_SEARCH_TRIGGER, second_searches[e] - restart, second_searches[e] + 31 - restart, 0, 1'b1);
+        if (e + 1 < DISABLE_SWEEP)
+          enable_for_marker(restart + BLOCK, calibration - 6.0 * core_period +
+                            (word_of(restart + BLOCK) - calibration_word) * core_period, spacing);
+      end
+
+      order_sweep("disable", place, outcome, 0, 2, order);
+      resync_only = 0;
+      last_let_through = 1.0e9;
+      foreach (order[i]) begin
+        if (outcome[order[i]] == 1) resync_only++;
+        if (outcome[order[i]] == 2 && place[order[i]] < last_let_through) last_let_through = place[order[i]];
+        if (i > 0 && moved[order[i]] < moved[order[i - 1]])
+          fail($sformatf("BASE reads the old base after a later disable (%0.1f cycles) than one that read the moved base",
+                         place[order[i]]));
+      end
+      if (resync_only != word_of(second_searches[0] + 31) - word_of(searches[0] + 31))
+        fail($sformatf("the resync alone was logged for disables over %0d cycles, the decisions are %0d words apart",
+                       resync_only, word_of(second_searches[0] + 31) - word_of(searches[0] + 31)));
+      $display("disable, address phase against the resync's decision word in core cycles:%s",
+               sweep_summary(place, outcome, order, '{"nothing logged", "resync only", "resync and trigger"}));
+
+      // Start sweep. Read slots come every other cycle and a marker is always in the
+      // first word of a slot, so the lanes are first drained to their lowest fill and
+      // then delayed by one core cycle before each event, which skips one read attempt
+      // and moves the marker's exit by one cycle against hclk. Event 0, enabled early,
+      // calibrates. The places are taken against the marker word's deskew exit, found
+      // from the event's own trigger.
+      for (int lane = 0; lane < 4; lane++) lane_wander(lane, 14.0 * core_period, 100);
+      for (int e = 0; e <= START_SWEEP; e++) begin
+        longint      first;
+        longint      second;
+        realtime     exit_edge;
+        realtime     predicted_exit;
+        realtime     address_edge;
+        realtime     end_edge;
+        int          pulses_before;
+        bit          from_first;
+        plan_event_t entry;
+        first = first_markers[e];
+        second = first + 512;
+        pulses_before = observed.size();
+        if (e == 0) begin
+          predicted_exit = 0.0;
+          while (sent_samples() < first - 8 * 64) @(negedge core_clk);
+          write_register(CTRL, 32'h1);
+          address_edge = 0.0;
+          end_edge = 0.0;
+        end else begin
+          predicted_exit = marker_exit + (word_of(first) - word_of(first_markers[e - 1]) + 1) * core_period;
+          for (int lane = 0; lane < 4; lane++) lane_step(lane, core_period);
+          write_at(CTRL, 32'h1, predicted_exit + (START_FIRST + 4 * ((e - 1) / 4)) * core_period, address_edge,
+                   end_edge);
+        end
+        while (sent_samples() < second + 96 + 8 * 24) @(negedge core_clk);
+        wait_cycles(60);
+        from_first = 0;
+        exit_edge = 0.0;
+        if (observed.size() - pulses_before != 1) begin
+          fail($sformatf("%0d triggers after an enable before a marker, expected one", observed.size() - pulses_before));
+        end else begin
+          longint victim;
+          from_first = (pulse_edge(pulses_before) < sample_arrival(second) - 0.001) ? 1 : 0;
+          victim = from_first ? first + 64 : second + 96;
+          exit_edge = pulse_edge(pulses_before) - (6 + word_of(victim) - word_of(first)) * core_period;
+          if (e > 0 && !same_time(exit_edge, predicted_exit))
+            fail($sformatf("marker %0d left the deskew stage at %0.1f ns, predicted %0.1f ns (stimulus)", e, exit_edge,
+                           predicted_exit));
+        end
+        marker_exit = exit_edge;
+        if (e == 0) begin
+          if (!from_first) fail("an enable long before a marker did not start the compare there");
+        end else begin
+          if (exit_edge - 7.0 * core_period - end_edge >= spacing * core_period && !from_first)
+            fail($sformatf("a marker leaving the deskew stage %0.1f cycles or more after the enable was written did not start the compare",
+                           (exit_edge - 7.0 * core_period - end_edge) / core_period));
+          if (exit_edge - 6.0 * core_period - address_edge <= spacing * core_period && from_first)
+            fail($sformatf("a marker leaving the deskew stage at most %0.1f cycles after the enable's address phase started the compare",
+                           (exit_edge - 6.0 * core_period - address_edge) / core_period));
+          start_place.push_back((address_edge - exit_edge) / core_period);
+          start_outcome.push_back(from_first ? 0 : 1);
+        end
+        entry.kind = EVENT_RESTART;
+        entry.low = from_first ? first : second;
+        entry.high = entry.low;
+        entry.value = 0;
+        events.push_back(entry);
+        intend(OUTCOME_SEARCH_TRIGGER, from_first ? 64 : 96, from_first ? 64 : 96, 0, 1'b1);
+        control_write(CTRL, 32'h0, EVENT_STOP, second + 96);
+      end
+      close_segment_now();
+      finish_checks(24);
+
+      // The last trig_pulse let through by a disable is taken as coming at the edge at
+      // which the write lands, which gives the landing against the address phase. A
+      // marker counts when it leaves the deskew stage at least the spacing after that
+      // edge. Either edge may be one cycle off under another reading of "at once" or
+      // "set", so the compare must start at the first marker for every place up to
+      // one cycle below the limit and at the next for every place two above it.
+      begin
+        real landing;
+        real predicted_limit;
+        real last_counted;
+        real first_missed;
+        landing = real'(word_of(second_searches[0] + 31) - word_of(searches[0] + 31)) - last_let_through;
+        predicted_limit = -landing - real'(spacing);
+        last_counted = -1.0e9;
+        first_missed = 1.0e9;
+        order_sweep("enable before a marker", start_place, start_outcome, 0, 1, start_order);
+        foreach (start_place[i]) begin
+          if (start_outcome[i] == 0 && start_place[i] > last_counted) last_counted = start_place[i];
+          if (start_outcome[i] == 1 && start_place[i] < first_missed) first_missed = start_place[i];
+          if (start_outcome[i] == 1 && start_place[i] <= predicted_limit - 0.5)
+            fail($sformatf("an enable %0.1f cycles before a marker's exit did not start the compare there (limit %0.1f)",
+                           -start_place[i], -predicted_limit));
+          if (start_outcome[i] == 0 && start_place[i] >= predicted_limit + 1.5)
+            fail($sformatf("an enable %0.1f cycles before a marker's exit started the compare there (limit %0.1f)",
+                           -start_place[i], -predicted_limit));
+        end
+        $display("enable before a marker, address phase against the marker's exit in core cycles:%s",
+                 sweep_summary(start_place, start_outcome, start_order, '{"started there", "started at the next"}));
+        $display("a CTRL write lands %0.1f cycles after its address phase; a marker %0.1f cycles after the landing started the compare, one %0.1f cycles after did not (specification: from %0d)",
+                 landing, -last_counted - landing, -first_missed - landing, spacing);
+      end
+    endtask
+
+    // enable well before a marker, which must then start the compare
+    task automatic enable_for_marker(longint marker, realtime exit_edge, int spacing);
+      plan_event_t entry;
+      realtime     issued;
+      issued = $realtime;
+      write_register(CTRL, 32'h1);
+      if ($realtime > exit_edge - (spacing + 8) * core_period)
+        fail($sformatf("enable for the marker at %0d written %0.1f ns before its exit (stimulus)", marker,
+                       exit_edge - $realtime));
+      if (issued < exit_edge - 400.0 * core_period)
+        fail($sformatf("enable for the marker at %0d written before the previous one (stimulus)", marker));
+      entry.kind = EVENT_RESTART;
+      entry.low = marker;
+      entry.high = marker;
+      entry.value = 0;
+      events.push_back(entry);
+    endtask
+
+    // A lane whose marker never comes. With no marker on any lane STATUS stays 0. With
+    // markers on the other three, each window of the deskew stage closes with an
+    // alignment error (STATUS bit 5, set again after a clear at the next marker),
+    // STATUS shows the compare waiting and not aligned, and nothing triggers or is
+    // logged although the stream mismatches. Each lane in turn, then all four markers
+    // start the compare.
+    task automatic test_lost_marker();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      bring_up(256, int'(seed % 256), 40);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      wait_cycles(200);
+      expect_status(32'h0000_0000, 32'h0000_0F7F);
+      skews = '{0, 1, 2, 3};
+      for (int lane = 0; lane < 4; lane++) begin
+        stream = new_stream();
+        stream.marker_period = 128;
+        stream.missing_marker_lane = lane;
+        stream.follow_to(8 * 300);
+        for (longint t = 40; t < 8 * 300; t += 97) stream.corrupt(t, 0);
+        launch(stream, skews, 12, 1'b0);
+        wait_sent(8 * 40);
+        expect_status(32'h0000_0020, 32'h0000_0F7F);
+        write_register(COMMAND, 32'h2);
+        expect_status(32'h0000_0000, 32'h0000_0F7F);
+        wait_sent(8 * (128 + 40));
+        expect_status(32'h0000_0020, 32'h0000_0F7F);
+        write_register(COMMAND, 32'h2);
+      end
+      wait_sent(8 * 290);
+      check(observed.size() == 0, $sformatf("%0d triggers without alignment", observed.size()));
+      expect_register(LOG_COUNT, 32'h0);
+      expect_register(RESYNC_COUNT, 32'h0);
+      expect_register(TRIG_TIME_LOW, 32'h0);
+
+      stream = short_stream(3000);
+      short_intents();
+      launch(stream, skews, 40, 1'b1);
+      wait_triggers(1);
+      wait_sent(2400);
+      expect_status(32'h0000_0013, 32'h0000_0F13);
+      close_segment_now();
+      finish_checks();
+    endtask
+
+    // Timestamps past 2^17 samples (32,768 core cycles): triggers at 0xFFFF, 0x18002,
+    // 0x1FFFF and 0x21004 and resyncs from 0x10200 and 0x20200, so bit 16 sets, bit 17
+    // takes its carry, and the log and TRIG_TIME registers carry both. The bits above
+    // are covered by the counter proof.
+    task automatic test_timestamp();
+      kerkrade_cmp_stimulus stream;
+      int                   skews [4];
+      longint               victims [$];
+      string                seen;
+      victims = '{64'h0_FFFF, 64'h1_8002, 64'h1_FFFF, 64'h2_1004};
+      bring_up(256, int'(seed % 256), 40);
+      load_golden(256);
+      write_register(CTRL, 32'h1);
+      stream = new_stream();
+      stream.follow_to(victims[0] + 1);
+      stream.corrupt(victims[0], 0);
+      stream.follow_to(64'h1_0200);
+      stream.slip(2);
+      intend(OUTCOME_RESYNC, 64'h1_0200, 64'h1_0200 + 31, 2);
+      stream.follow_to(victims[1] + 1);
+      stream.corrupt(victims[1], 3);
+      stream.follow_to(victims[2] + 1);
+      stream.corrupt(victims[2], 5);
+      stream.follow_to(64'h2_0200);
+      stream.slip(-slip);
+      intend(OUTCOME_RESYNC, 64'h2_0200, 64'h2_0200 + 31, -slip);
+      stream.follow_to(victims[3] + 1);
+      stream.corrupt(victims[3], 0);
+      foreach (victims[i]) intend(OUTCOME_SEARCH_TRIGGER, victims[i], victims[i], 0);
+      stream.follow_to(victims[3] + 1600);
+      foreach (skews[lane]) skews[lane] = stream.range(0, 3);
+      launch(stream, skews, 12, 1'b1);
+      foreach (victims[i]) begin
+        wait_triggers(i + 1, 40000);
+        if (i + 1 < victims.size()) rearm_after(victims[i]);
+      end
+      wait_sent(victims[3] + 800);
+      close_segment_now();
+      finish_checks(8);
+      seen = "";
+      foreach (observed[i]) seen = {seen, $sformatf(" 0x%0h", observed[i].timestamp)};
+      $display("trigger timestamps:%s", seen);
+    endtask
+
   endclass
 
   //--------------------------------------------------------------------------
-  // Runs, one per plusargs entry:
+  // Tests, selected by +test=NAME. One run may name several, separated by commas,
+  // because sign-off takes twelve runs at most; they run one after the other, each
+  // from a full reset with its own checks.
   //   workload     sustained traffic at the nominal clocks, FIGURE samples_per_cycle,
   //                log ring wrap and an entry overwritten between its two reads
   //   skew8        exit criterion: 8 words of skew, opposite wander, slow synchronizers,
@@ -2291,16 +2927,44 @@ module kerkrade_cmp_tb;
   //                lane word taken after each lane reset
   //   reset_all    all resets together from random states
   //   wander       sustained phase wander, then an overflow and its restart
+  //   enable       CTRL.enable cleared in each cycle around a resync and a search,
+  //                and set in each cycle before a marker
+  //   rearm        a rearm and a clear in each cycle around a trigger
+  //   lost_marker  a lane whose marker never comes
+  //   timestamp    timestamps past 2^17 samples
 
   kerkrade_cmp_tb_sequencer sequencer;
+
+  function automatic void split_names(string list, ref string names [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // what one test leaves behind for the next in the same run
+  function automatic void next_test();
+    observed.delete();
+    monitor_on = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_flush(lane);
+      lane_steady(lane);
+    end
+  endfunction
 
   initial begin
     real   period_value;
     int    limit_us;
+    string tests [$];
     if ($value$plusargs("period_ns=%f", period_value)) core_period = period_value;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    case (test_name)
+    split_names(test_name, tests);
+    case (tests[0])
       "skew8": begin
         lane_timing(0, 2.45 * core_period);
         lane_timing(1, 1.2 * core_period);
@@ -2312,7 +2976,8 @@ module kerkrade_cmp_tb;
       default:
         for (int lane = 0; lane < 4; lane++) lane_timing(lane, (0.85 + 0.45 * lane) * core_period);
     endcase
-    limit_us = (test_name == "workload") ? 120 : 60;
+    limit_us = 0;
+    foreach (tests[i]) limit_us += (tests[i] == "workload" || tests[i] == "enable" || tests[i] == "timestamp") ? 120 : 60;
     fork
       begin
         #(limit_us * 1000.0 * core_period);
@@ -2320,23 +2985,33 @@ module kerkrade_cmp_tb;
         $finish;
       end
     join_none
-    $display("test %s seed %0d", test_name, seed);
-    sequencer = new();
-    case (test_name)
-      "workload": sequencer.test_workload();
-      "skew8": sequencer.test_skew8();
-      "skew14": sequencer.test_skew14();
-      "slips": sequencer.test_slips();
-      "trigger": sequencer.test_trigger();
-      "settle": sequencer.test_settle();
-      "ahb": sequencer.test_ahb();
-      "reset_core": sequencer.test_reset_core();
-      "reset_ahb": sequencer.test_reset_ahb();
-      "reset_lane": sequencer.test_reset_lane();
-      "reset_all": sequencer.test_reset_all();
-      "wander": sequencer.test_wander();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      // the lane timing of skew8 and settle is set for the first test of a run only
+      if (i > 0 && (tests[i] == "skew8" || tests[i] == "settle"))
+        fail($sformatf("test %s must come first in its run", tests[i]));
+      if (i > 0) next_test();
+      $display("test %s seed %0d", tests[i], seed);
+      sequencer = new();
+      case (tests[i])
+        "workload": sequencer.test_workload();
+        "skew8": sequencer.test_skew8();
+        "skew14": sequencer.test_skew14();
+        "slips": sequencer.test_slips();
+        "trigger": sequencer.test_trigger();
+        "settle": sequencer.test_settle();
+        "ahb": sequencer.test_ahb();
+        "reset_core": sequencer.test_reset_core();
+        "reset_ahb": sequencer.test_reset_ahb();
+        "reset_lane": sequencer.test_reset_lane();
+        "reset_all": sequencer.test_reset_all();
+        "wander": sequencer.test_wander();
+        "enable": sequencer.test_enable();
+        "rearm": sequencer.test_rearm();
+        "lost_marker": sequencer.test_lost_marker();
+        "timestamp": sequencer.test_timestamp();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", errors);
     $finish;

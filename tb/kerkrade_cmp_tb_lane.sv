@@ -69,6 +69,13 @@ module kerkrade_cmp_tb_lane #(
     phase_step = amount;
   endfunction
 
+  // nominal period, no wander or step pending
+  function automatic void steady(realtime nominal);
+    period = nominal;
+    wander_cycles = 0;
+    phase_step = 0.0;
+  endfunction
+
   // index that the next enqueued word will have
   function automatic longint next_index();
     return sent + words.size();

@@ -13,6 +13,8 @@ package kerkrade_cmp_tb_stimulus_pkg;
     int                marker_period;
     int                extra_marker_lane;
     int                extra_marker_word;
+    bit                marker_words [int];
+    int                missing_marker_lane;
 
     function new(kerkrade_cmp_model golden_model, int unsigned seed);
       golden = golden_model;
@@ -22,6 +24,7 @@ package kerkrade_cmp_tb_stimulus_pkg;
       marker_period = 0;
       extra_marker_lane = -1;
       extra_marker_word = -1;
+      missing_marker_lane = -1;
     endfunction
 
     function int unsigned next();
@@ -111,8 +114,9 @@ package kerkrade_cmp_tb_stimulus_pkg;
     // lane word k of lane l: bits [31:0] sample 8k+l, bits [63:32] sample 8k+4+l
     function bit [64:0] lane_word(int lane, int k);
       bit marker;
-      marker = (k == 0) || (marker_period > 0 && k % marker_period == 0) ||
+      marker = (k == 0) || (marker_period > 0 && k % marker_period == 0) || marker_words.exists(k) ||
                (lane == extra_marker_lane && k == extra_marker_word);
+      if (lane == missing_marker_lane) marker = 1'b0;
       return {marker, samples[8 * k + 4 + lane], samples[8 * k + lane]};
     endfunction
 
