@@ -70,7 +70,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all ci signoff own-checks proof place-check synth floorplan place cts route eco final ci-place place-report place-congestion outline clean-flow
+.PHONY: all ci signoff own-checks handoff proof place-check synth floorplan place cts route eco final ci-place place-report place-congestion outline clean-flow
 
 all: place
 
@@ -119,15 +119,19 @@ final: $(FINAL_UPSTREAM)
 	  $(call orfs_stage,final) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=6_final_image > /dev/null)
 
 # The whole sign-off run on the final layout, then the project's own checks
-# with the parasitics that sign-off extracted
+# with the parasitics that sign-off extracted. The hand-off views need those
+# parasitics, and sign-off's rebuilt check needs the views, so a first run
+# extracts the parasitics alone and the views are built before the whole run.
 SIGNOFF_CONFIG ?= signoff/kerkrade_cmp.toml
 SIGNOFF_OUT    ?= build/signoff/kerkrade_cmp
 SIGNOFF_JOBS   ?= 8
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS   ?=
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
-	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
+	  $(MAKE) --no-print-directory handoff; status=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 OWN_ODB ?= $(RESULTS)/6_final.odb
 own-checks:
@@ -142,6 +146,13 @@ own-checks:
 	$(PYTHON_EXE) scripts/scan_shift_check.py --odb $(OWN_ODB) --chains $(REPORTS)/scan_chains.txt || status=1; \
 	scripts/four_state_check || status=1; \
 	echo "own checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; exit $$status
+
+# Hand-off views of the final layout in build/handoff (scripts/handoff).
+# Nothing of the flow runs again: the final database and sign-off's
+# parasitics must be there.
+HANDOFF ?= build/handoff
+handoff:
+	scripts/handoff $(RESULTS) $(SIGNOFF_OUT)/parasitics $(HANDOFF)
 
 place-report:
 	KCMP_ODB=$(RESULTS)/3_place.odb KCMP_REPORT=$(REPORTS)/place_timing.txt \

@@ -110,3 +110,16 @@ reason = "with test_mode set the tester drives each reset directly through the s
 # Power
 [power]
 workload = "test=workload"
+
+# Hand-off views, built by make handoff from the final layout
+[[rebuilt]]
+committed = "handoff/kerkrade_cmp.lef"
+built = "build/handoff/kerkrade_cmp.lef"
+
+[[rebuilt]]
+committed = "handoff/kerkrade_cmp_SS.lib"
+built = "build/handoff/kerkrade_cmp_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/kerkrade_cmp_FF.lib"
+built = "build/handoff/kerkrade_cmp_FF.lib"

@@ -1,0 +1,139 @@
+# Liberty timing model of the block at one corner in the functional mode
+# (make handoff), from the final layout and sign-off's parasitics, and the
+# full timer's figures for the ports that the model check compares.
+if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
+foreach name {KCMP_CORNER KCMP_HANDOFF_SDC KCMP_MODEL KCMP_MODEL_WORK} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL: $name is not set"
+    exit 2
+  }
+}
+set work $::env(KCMP_MODEL_WORK)
+file mkdir $work
+
+# The model is written without the port environment: write_timing_model
+# counts a driving cell into every arc, the clock ports' included.
+set file [open $::env(KCMP_HANDOFF_SDC)]
+set text [read $file]
+close $file
+if {[regsub -all -line {^set_driving_cell .*$} $text "# driving cell left to the top level" text] != 1} {
+  puts "FAIL: $::env(KCMP_HANDOFF_SDC) does not set the driving cell on exactly one line"
+  exit 1
+}
+set model_sdc [file join $work model_$::env(KCMP_CORNER).sdc]
+set file [open $model_sdc w]
+puts -nonewline $file $text
+close $file
+
+source [file join $::env(KCMP_FLOW_DIR) handoff_setup.tcl]
+read_sdc $model_sdc
+
+write_timing_model -library_name kerkrade_cmp_$corner -cell_name kerkrade_cmp $::env(KCMP_MODEL)
+
+# The model writer gives the supply ports as signal inputs. They become the
+# supply pins of a hard block, at the corner's voltage.
+set file [open $::env(KCMP_MODEL)]
+set model [read $file]
+close $file
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $model -> voltage]} {
+  puts "FAIL: $::env(KCMP_MODEL) states no nominal voltage"
+  exit 1
+}
+foreach {supply type level} [list VDD primary_power $voltage VSS primary_ground 0] {
+  set written "    pin(\"$supply\") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n"
+  set supply_pin "    pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }\n"
+  if {[string first $written $model] < 0} {
+    puts "FAIL: $::env(KCMP_MODEL) has no $supply pin in the form the model writer gives it"
+    exit 1
+  }
+  set model [string map [list $written $supply_pin] $model]
+  lappend voltage_maps "  voltage_map ($supply, $level);"
+}
+set model [regsub {\n  nom_voltage[^\n]*\n} $model "&[join $voltage_maps \n]\n"]
+set file [open $::env(KCMP_MODEL) w]
+puts -nonewline $file $model
+close $file
+
+# Full-timer figures for the model check, under the model's own conditions
+# (no derate and no driving cell): the worst setup and the worst hold slack
+# in each port group, with the port that has it
+unset_timing_derate
+set groups {
+  lane0 input {lane0_data* lane0_marker}
+  lane1 input {lane1_data* lane1_marker}
+  lane2 input {lane2_data* lane2_marker}
+  lane3 input {lane3_data* lane3_marker}
+  trigger output {trig_*}
+  ahb_inputs input {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}
+  ahb_outputs output {ahb_hreadyout ahb_hrdata* ahb_hresp}
+}
+set rows {}
+foreach {group direction patterns} $groups {
+  set ports [get_ports $patterns]
+  foreach side {max min} {
+    if {$direction eq "input"} {
+      set ends [find_timing_paths -from $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set ends [find_timing_paths -to $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    }
+    if {![llength $ends]} {
+      puts "FAIL: no $side path at the $group ports"
+      exit 1
+    }
+    set worst [lindex [lsort -real -index 0 [lmap end $ends {list [sta::time_sta_ui [$end slack]] $end}]] 0 1]
+    set port [expr {$direction eq "input" ? [get_property $worst startpoint] : [get_property $worst endpoint]}]
+    lappend rows [list $group $direction $side [get_full_name $port] [format %.3f [sta::time_sta_ui [$worst slack]]]]
+  }
+}
+set file [open [file join $work full_slacks_$corner.tsv] w]
+foreach row $rows {
+  puts $file [join $row \t]
+}
+close $file
+
+# Clocks and port constraints for the model check's top level, as the timer
+# holds them. The clocks stay propagated: the model gives the insertion
+# delay as clock tree path arcs, which a timer adds to propagated clocks only.
+write_sdc -no_timestamp [file join $work timer_$corner.sdc]
+set file [open [file join $work timer_$corner.sdc]]
+set timer_sdc [string map [list "\\\n" " "] [read $file]]
+close $file
+set file [open [file join $work ports_$corner.sdc] w]
+foreach line [split $timer_sdc \n] {
+  if {[regexp {^(\S+)} $line -> command]
+      && $command in {create_clock set_propagated_clock set_clock_uncertainty set_clock_latency
+                      set_input_delay set_output_delay set_load set_case_analysis}} {
+    puts $file $line
+  }
+}
+close $file
+
+# A top level that holds the block alone, port for port
+set buses [dict create]
+foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+  set direction [get_property [get_ports $port] direction]
+  if {$direction ni {input output}} continue
+  if {[regexp {^(.*)\[([0-9]+)\]$} $port -> base bit]} {
+    dict lappend buses $base $bit
+    dict set directions $base $direction
+  } else {
+    dict set buses $port {}
+    dict set directions $port $direction
+  }
+}
+set declarations {}
+set connections {}
+dict for {name bits} $buses {
+  set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+  lappend declarations "  [dict get $directions $name] $range$name;"
+  lappend connections "    .$name\($name\)"
+}
+set file [open [file join $work top_$corner.v] w]
+puts $file "module kerkrade_cmp_top ([join [dict keys $buses] {, }]);"
+puts $file [join $declarations \n]
+puts $file "  kerkrade_cmp u_block ("
+puts $file [join $connections ",\n"]
+puts $file "  );"
+puts $file "endmodule"
+close $file
+puts "handoff_model $corner: PASS ([llength $rows] port figures for the model check)"

@@ -62,6 +62,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level with 
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface specification and design review (reStructuredText) |
 | `runs/` | run table and one record per run that decided something |
+| `handoff/` | the abstract LEF and the SS and FF timing models as handed off, which `make handoff` rebuilds |
 
 ## Tools
 
@@ -73,7 +74,8 @@ The project needs the tools of this machine's `chip` image: Yosys (with `read_sl
 |---|---|
 | `make ci` | the test command: `signoff run` on lock, design, bench, mutants and coverage, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, the resync proof, and the own checks with their failure tests; about 21 minutes on this machine (commit 38a1c12) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow by stage, to the final database and GDS; each stage reruns only when the content of its inputs changes |
-| `make signoff` | the flow to GDS, then the whole `signoff run` in both modes and the own checks on the final database (`make own-checks` runs the own checks alone); `ECO=0` leaves out the ECO stage, `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, `ROUTE_CORES` sets the route stage's threads (14) |
+| `make signoff` | the flow to GDS, sign-off's extraction, the hand-off views, then the whole `signoff run` in both modes and the own checks on the final database (`make own-checks` runs the own checks alone); `ECO=0` leaves out the ECO stage, `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, `ROUTE_CORES` sets the route stage's threads (14) |
+| `make handoff` | the hand-off views in `build/handoff` from the final database and sign-off's parasitics, with their checks (integration notes, Hand-off views); `tests/handoff_tests.sh` shows each check failing on a bad input |
 | `make outline` | the outline from the synthesized cell area |
 | `make proof` | SymbiYosys proof that the resync unit's surviving mutant changes no output, and that a mutant that does is caught |
 
