@@ -16,8 +16,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # nets up (M7 demand 5,141 to 24,551, M2 169,206 to 160,762, no overflow),
 # and core_clk before repair went from -41.1 to -9.8 ps setup and from 221
 # to 25 hold misses at the fast corner, for 5 minutes more of global route.
-# In r10 the detailed router still wired the same layers as r08 (M7 2.9 mm),
-# so these estimates may be optimistic until the guides carry the layers.
+# The detailed router follows these layers only in part (M7 6.9 mm in r11),
+# yet r11's extracted setup (+27.7 ps) came out above its global-route
+# estimate (+0.5 ps), so the estimate is not optimistic.
 export ENABLE_RESISTANCE_AWARE = 1
 
 # Iterations 0 to 2 each reroute the whole die (29, 39 and 25 min at

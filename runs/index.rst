@@ -108,3 +108,21 @@ Area is standard-cell area without taps and fill.
      - 0
      - 19,698 markers after the first iteration (22 min 30 s), 1,835 after the second (32 min 41 s)
      - n/a
+   * - ``r11_route_margin.rst``
+     - 8a5125f (route margin, detailed route, ECO, final) on r10's global-route database; sign-off at 73dfaff
+     - route-stage hold margin, detailed route, ECO check, final database, hand-off views and a whole sign-off run (SIGNOFF PASS, 29 checks)
+     - +27.7 (sign-off, extracted)
+     - 0
+     - +11.3 (SS), +9.0 (TT), +2.3 (FF), sign-off, both modes
+     - 0
+     - 0 router markers after five iterations; no judged drc marker; lvs pass
+     - 9,921.6 (sign-off)
+   * - ``r12_margin_only.rst``
+     - 8236ad6, on r10's clock-tree database
+     - global part of the route stage with the margin step as its only hold repair
+     - +2.6 (global route)
+     - 0
+     - +6.0 on every clock (FF, global route)
+     - 0
+     - not routed
+     - n/a

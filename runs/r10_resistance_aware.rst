@@ -171,3 +171,5 @@ What failed or went unchecked
   global-route repair.
 * The stage times are from a shared machine and not comparable one to one
   with r08's.
+* r11 (``runs/r11_route_margin.rst``) took this pass's global-route
+  database on to a routed, signed-off layout.
