@@ -526,8 +526,12 @@ Where requests meet
        was already decided is dropped with the rest of the compare state,
        because the next start sets the base to ``START``.
    * - ``COMMAND.rearm``
-     - a rearm in the core cycle of a trigger
+     - a rearm in the core cycle of a trigger, which is the cycle in which
+       the compare decides the trigger and disarms
      - The rearm takes effect after the trigger, so the unit is armed.
+       ``STATUS.triggered`` sets with ``trig_pulse``, a few core cycles after
+       the decision, so a rearm that lands between the two leaves
+       ``STATUS`` showing triggered and armed together.
    * - ``COMMAND.clear``
      - a clear in the core cycle of a new sticky event
      - The event wins and its bit stays set.
