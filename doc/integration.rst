@@ -6,15 +6,26 @@ These notes are for the owners of the lane PHY and of the top level. They
 give what the block expects at its boundary beyond the port table of the
 Kerkrade-CMP interface specification, and say which hand-off views exist.
 
+The layout handed off is that of run r11. Its whole ``signoff run`` gave
+SIGNOFF PASS in both modes, and the own checks pass. It was not made by one
+clean ``make signoff``, as its run record gives. Every measured figure
+below comes from r11's final database (``6_final.odb``) with sign-off's SS
+and FF extraction of it, and each table says which report or query gave it.
+The SRAM macros have typical views only, and their power is only what those
+views and the per-macro power of the Kerkrade-CMP specification (Routing and
+grid) state. Figures that rest on them are estimates, and are marked so where
+they appear.
+
 Outline
 =======
 
 The block is an L. Its bounding box is 314.604 um by 179.28 um, and the lane
 PHY sits in the notch at the northeast, 157.302 um wide and 88.02 um deep.
 The outline comes from ``flow/outline.tcl``, which derives it from the
-synthesized cell area with scan flops at 53% utilization over the L. It is
-recomputed once more at RTL freeze, so these figures can still move by a few
-microns.
+synthesized cell area with scan flops at 53% utilization over the L. It was
+fixed at RTL freeze and stands for the current RTL, at 52.98% over the L
+in r11's ``outline_check``. The abstract carries the L as an OVERLAP shape and
+leaves the notch free.
 
 Lane pins
 =========
@@ -57,24 +68,243 @@ gives the pin centres at each lane's ends and middle.
 
 ``make handoff`` writes every lane pin's edge, layer and centre on the final
 layout to ``build/handoff/lane_pins.txt``, in order away from the inner
-corner, and fails if this table no longer matches the layout.
+corner, and fails if this table no longer matches the layout. On r11 it
+matches.
+
+Lane timing
+===========
+
+Each lane's data and marker are timed against the lane's own ``rx_clkN``
+pin. The PHY launches a word on the rising ``rx_clkN`` edge, and the word
+must reach the lane pins no earlier than 0.1 ns and no later than 0.8 ns
+after that edge reaches the ``rx_clkN`` pin. This is a pin-to-pin budget, so
+the PHY needs no figure of the block's clock tree to meet it. The functional
+SDC sets it with ``set_input_delay`` against the clock, whose tree the timer
+propagates from the pin, and adds the clock's uncertainty. Sign-off run
+r11 meets the budget at SS, TT and FF.
+
+The insertion delay inside the block is given for the PHY's own clock
+planning. Each lane has 65 lane input registers (``input_word_q``, data
+and marker). Their arrival was measured with one OpenSTA
+query in OpenROAD on r11's final database, with the functional SDC and
+sign-off's SPEF, one corner per session. The earliest figure is the early
+arrival (0.95 derate) and the latest the late arrival (1.05 derate). The
+whole tree of each clock, all 1,130 registers, is the own clock report's
+(r11 ``scripts/run_check clock_report``, late arrivals), against the
+specification's limits of 350 ps insertion delay and 80 ps skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - lane input registers, earliest
+     - lane input registers, latest
+     - whole tree, latest
+     - whole tree, skew
+   * - ``rx_clk0``
+     - SS
+     - 156.6 ps
+     - 184.9 ps
+     - 212.0 ps
+     - 33.7 ps
+   * - ``rx_clk1``
+     - SS
+     - 151.2 ps
+     - 183.4 ps
+     - 183.4 ps
+     - 10.6 ps
+   * - ``rx_clk2``
+     - SS
+     - 157.3 ps
+     - 187.4 ps
+     - 190.7 ps
+     - 11.5 ps
+   * - ``rx_clk3``
+     - SS
+     - 152.1 ps
+     - 177.6 ps
+     - 201.4 ps
+     - 27.7 ps
+   * - ``rx_clk0``
+     - FF
+     - 96.3 ps
+     - 115.0 ps
+     - 136.6 ps
+     - 27.6 ps
+   * - ``rx_clk1``
+     - FF
+     - 96.0 ps
+     - 119.0 ps
+     - 119.0 ps
+     - 12.5 ps
+   * - ``rx_clk2``
+     - FF
+     - 98.0 ps
+     - 118.8 ps
+     - 120.0 ps
+     - 8.9 ps
+   * - ``rx_clk3``
+     - FF
+     - 97.2 ps
+     - 114.3 ps
+     - 130.2 ps
+     - 20.2 ps
+
+Lane resets
+===========
+
+``rx_rstN_n`` is asynchronous and active low, and must stay low for at least
+8 ns, four ``rx_clkN`` periods, while ``rx_clkN`` and ``core_clk`` run. It
+resets lane N's write side, and through a synchronizer its read side in
+``core_clk``. Lockstep and alignment then end for all four lanes,
+``STATUS.aligned`` clears and a running compare returns to waiting. The
+reset keeps the registers, sticky bits, counters, the log and the other
+lanes' write sides.
+
+Words are dropped while a lane's write side is held, which lasts through the
+fourth ``rx_clkN`` edge after ``rx_rstN_n`` rises, or up to the fifth after
+``core_rst_n`` rises. Two of these edges are the lane's reset synchronizer
+and two its synchronizer of the core reset, which the write side waits for.
+After any reset the lanes realign on the next markers, so the block is
+aligned again only once every lane has delivered a marker word. In test
+mode the synchronizers are bypassed, and the reset acts directly as a
+synchronous reset of the write side.
 
 Other pins
 ==========
 
 The trigger outputs, ``core_clk`` and ``core_rst_n`` sit on the west edge,
 beside the trigger registers. The AHB-Lite port, ``hclk``, ``hresetn`` and the
-test and scan ports sit on the south edge of the west column.
+test and scan ports sit on the south edge of the west column. The pin
+centres are those of r11's abstract.
 
-Timing at the boundary
-======================
+.. list-table::
+   :header-rows: 1
 
-The lane inputs are timed against their own ``rx_clk`` pin (0.1 ns minimum,
-0.8 ns maximum), so the PHY sees the block's input as a pin-to-pin budget.
-The trigger and AHB-Lite ports are timed against the mean clock arrival at
-the block's own registers, so the top level balances ``core_clk`` and ``hclk``
-to that arrival. The hand-off SDC of each mode and corner states that
-arrival for every clock (see Hand-off views below).
+   * - pins
+     - edge and layer
+     - centres
+   * - ``trig_pulse``, ``trig_position[12:0]``, ``trig_timestamp[47:0]``
+     - west, x = 0.096 um, M4
+     - y = 72.828 um, 73.068 to 75.948 um, 76.188 to 87.468 um
+   * - ``core_clk``, ``core_rst_n``
+     - west, x = 0.096 um, M4
+     - y = 89.628 um, 89.868 um
+   * - ``test_mode``, ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - south, y = 0.096 um, M5
+     - x = 48.54 um, 48.924 um, 49.308 to 52.764 um, 53.148 to 56.604 um
+   * - ``hclk``, ``hresetn``
+     - south, y = 0.096 um, M5
+     - x = 60.972 um, 61.356 um
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_htrans[1:0]``, ``ahb_hsize[2:0]``,
+       ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_haddr[15:0]``
+     - south, y = 0.096 um, M5
+     - x = 61.74 to 71.34 um, in this order
+   * - ``ahb_hwdata[31:0]``, ``ahb_hrdata[31:0]``
+     - south, y = 0.096 um, M5
+     - x = 71.724 to 83.628 um, 84.012 to 95.916 um
+
+Clocks at the top level
+=======================
+
+The top level balances ``core_clk`` with the acquisition controller and
+``hclk`` with the fabric to the mean clock arrival at the block's registers.
+That mean is the balance point in the table. It is the average over the
+clock's registers of the midpoint between each register's early and late
+arrival, as sign-off's SDC helper measures it, and the hand-off SDC of each
+corner states it in its head (r11 ``make handoff``). The own clock report (r11
+``scripts/run_check clock_report``) gives the spread of the late arrivals,
+and its mean is the figure held to the specification's insertion delay
+limit. Sign-off's
+port skew check gives how far the farthest port register lies from the
+balance point (72 ``core_clk`` and 87 ``hclk`` port registers). The
+shift-mode clock report gives the same figures as the functional one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - balance point
+     - late arrival, earliest
+     - late arrival, mean
+     - late arrival, latest
+     - skew
+     - port registers from the balance point
+   * - ``core_clk``
+     - SS
+     - 283.4 ps
+     - 285.1 ps
+     - 302.3 ps
+     - 322.9 ps
+     - 37.8 ps
+     - 14.7 ps
+   * - ``core_clk``
+     - FF
+     - 177.1 ps
+     - 176.3 ps
+     - 188.5 ps
+     - 211.1 ps
+     - 34.8 ps
+     - 16.3 ps
+   * - ``hclk``
+     - SS
+     - 63.8 ps
+     - 66.6 ps
+     - 68.9 ps
+     - 70.5 ps
+     - 3.8 ps
+     - 2.0 ps
+   * - ``hclk``
+     - FF
+     - 39.7 ps
+     - 40.4 ps
+     - 42.6 ps
+     - 44.7 ps
+     - 4.4 ps
+     - 2.0 ps
+
+The figures cover the 8,058 ``core_clk`` and 96 ``hclk`` registers. The
+eleven SRAM clock pins are not among them, and the own clock report lists
+them apart (``runs/reports/r11_own_checks.txt``).
+
+Trigger and AHB-Lite timing
+===========================
+
+The trigger and AHB-Lite port delays count from the mean clock arrival at
+the block's own registers. In the hand-off SDC they count from the clock's
+virtual twin, ``CLOCK_at_registers``, whose latency is the balance point
+above. The budgets are those of the Kerkrade-CMP interface
+specification. Every port, the lane inputs included, is timed with a
+``BUFx4_ASAP7_75t_R`` driving it and 10 fF of load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - delay outside the block, max and min
+   * - ``trig_pulse``, ``trig_position[12:0]``, ``trig_timestamp[47:0]``
+     - ``core_clk``
+     - out
+     - 0.5 ns, 0 ns
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - ``hclk``
+     - in
+     - 1.8 ns, 0 ns
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - ``hclk``
+     - out
+     - 1.8 ns, 0 ns
+
+Sign-off run r11 meets every budget at SS, TT and FF. Its tightest output
+checks are the setup of ``trig_timestamp[4]``, +233.2 ps at SS, and the hold
+of ``ahb_hrdata[13]``, +52.5 ps at FF, both counted from the register
+nearest the mean as sign-off does.
 
 ``ahb_hreadyout`` is high whenever ``hresetn`` is low. It comes from one gate
 that the ``hresetn`` pin drives directly, so it rises as the reset asserts,
@@ -84,12 +314,199 @@ the release. A top level that asserts ``hresetn`` from an hclk register and
 checks HREADYOUT at the next edge must time the path itself, as a
 feed-through of one gate.
 
+Resets
+======
+
+Every reset input is asynchronous and active low, and each must stay low
+for at least its minimum length while the clocks it reaches run. Each is
+released through synchronizers inside the block. The reset inputs have no
+port budget. The SDC bounds every path from a reset pin at 900 ps and cuts
+its hold check. The lane resets are given under Lane resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low
+     - resets on its own
+     - keeps
+   * - ``core_rst_n``
+     - 16 ns, four hclk periods
+     - all core logic, with the trigger outputs at zero, and through
+       synchronizers every lane's write side and the hclk half of the bridge
+     - the reference, mask and log RAM contents
+   * - ``hresetn``
+     - 16 ns, four hclk periods
+     - the AHB slave and the hclk half of the bridge, and through a
+       synchronizer the core half of the bridge
+     - the registers, staging, memories, the compare and the lanes
+
+While the core reset is seen in hclk, up to three hclk edges after
+``core_rst_n`` rises, every AHB-Lite transfer gets ERROR. The trigger
+outputs stay zero after a core reset until the first trigger.
+
 The slave relies on the bus keeping to AHB-Lite during reset, with HTRANS
 IDLE and HREADY high. It needs no particular setting of the interconnect's
 HREADY multiplexer while the bus is in reset. A transfer sent to the block
 in the first four hclk edges after the release gets wait states and is then
 served, as the Kerkrade-CMP interface specification gives under After a
-reset.
+reset. In test mode the reset synchronizers are bypassed and the slave is
+ready from the third edge.
+
+Power
+=====
+
+The block's supply pins are its M9 straps, 15 for each net. They are
+vertical and 1.6 um wide at a pitch of 21.6 um for each net, with each VSS
+strap 3.2 um west of a VDD strap. The top level connects its grid to them.
+The table gives the strap centres and ends in r11's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - full height, y = 0.531 to 178.749 um
+     - over the arm, y = 0.531 to 90.26 um
+     - beside the notch
+   * - VDD
+     - 7 straps, x = 7.74 to 137.34 um
+     - 8 straps, x = 158.94 to 310.14 um
+     -
+   * - VSS
+     - 7 straps, x = 4.54 to 134.14 um
+     - 7 straps, x = 177.34 to 306.94 um
+     - 1 strap, x = 155.74 um, y = 0.531 to 91.74 um
+
+Sign-off's static IR drop check on r11 takes ideal supplies at these 15 pin
+shapes of each net. Its figures rest on the macros' power and are estimates.
+Drops of the levels add, so the top level's grid may drop only what the
+block leaves of the 3% per rail, up to these pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - static drop (estimate)
+     - share of the budget
+     - worst at
+   * - VSS
+     - 1.86%, 13.0 mV
+     - 62%
+     - ``u_ref_stream/u_bank5/u_macro``, (266.262, 42.48) um
+   * - VDD
+     - 1.75%, 12.3 mV
+     - 58%
+     - the same
+
+The block draws 101.0 mW on the testbench's workload at TT, 76.1 mW of it
+in the macros (r11 ``signoff run`` power, an estimate).
+
+Scan
+====
+
+The block is full scan with ten chains, none crossing a clock domain.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths
+and polarities are those of ``scan_chains.txt``, which the scan stitching
+writes in r11's flow. In an inverting chain ``scan_out`` gives the complement
+of each bit shifted in. r11's scan shift simulation shifts all ten chains
+on the netlist of the final database with the expected length and polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - polarity
+   * - 0, 1, 3, 4
+     - ``core_clk``
+     - 1,611 each
+     - inverting
+   * - 2
+     - ``core_clk``
+     - 1,612
+     - true
+   * - 5 to 8
+     - ``rx_clk0`` to ``rx_clk3``
+     - 1,128 each
+     - true
+   * - 9
+     - ``hclk``
+     - 94
+     - true
+
+``test_mode`` is 0 in the functional mode and 1 in shift mode. It bypasses
+every reset synchronizer, whose two flops stay off the chains, and enables
+the test pin of every clock gate. ``scan_en`` is 0 in the functional mode
+and selects shift. In shift mode every clock port runs at 100 MHz from the
+tester. Every input and output then has a 4 ns budget against its chain's
+clock (``scan_en`` against every clock), counted from the balance point of
+the shift-mode hand-off SDC.
+
+Gray pointer buses
+==================
+
+Each lane has two Gray pointer buses of five bits. The write pointer
+(``write_gray_q``) crosses from ``rx_clkN`` into ``u_write_gray_sync`` in
+``core_clk``, and the read pointer (``read_gray_q``) from ``core_clk`` into
+``u_read_gray_sync`` in ``rx_clkN``. The delay is the longest data path of a
+bus from its source register's clock pin to the first synchronizer stage,
+which is what the SDC's ``set_max_delay -ignore_clock_latency`` bounds. The
+spread is the difference between the bits' arrivals at the first stage, each
+counted from its launch clock edge to its capture flop's clock edge, as the
+synchronizer sees them. The figures are r11's Gray pointer report
+(``scripts/run_check gray_report`` with sign-off's SPEF,
+``runs/reports/r11_gray_report.txt``), against the specification's limits
+of 800 ps delay and 200 ps spread. Every bus passes at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - delay, SS
+     - spread, SS
+     - delay, FF
+     - spread, FF
+   * - lane 0 write
+     - 134.4 ps
+     - 26.2 ps
+     - 71.3 ps
+     - 15.9 ps
+   * - lane 0 read
+     - 132.7 ps
+     - 17.4 ps
+     - 70.2 ps
+     - 11.5 ps
+   * - lane 1 write
+     - 130.4 ps
+     - 22.8 ps
+     - 69.3 ps
+     - 15.6 ps
+   * - lane 1 read
+     - 126.1 ps
+     - 12.8 ps
+     - 66.9 ps
+     - 8.9 ps
+   * - lane 2 write
+     - 131.0 ps
+     - 17.0 ps
+     - 69.6 ps
+     - 11.2 ps
+   * - lane 2 read
+     - 125.7 ps
+     - 29.8 ps
+     - 66.8 ps
+     - 22.0 ps
+   * - lane 3 write
+     - 135.6 ps
+     - 14.5 ps
+     - 72.0 ps
+     - 8.6 ps
+   * - lane 3 read
+     - 127.1 ps
+     - 10.5 ps
+     - 67.5 ps
+     - 7.3 ps
 
 Hand-off views
 ==============
@@ -99,7 +516,8 @@ database and the parasitics that sign-off extracts from it, which ``make
 signoff`` does first. It runs no flow stage again, and it stops with a
 message if the database or the parasitics are missing. The abstract and the
 two timing models are also kept in ``handoff/``, where sign-off's rebuilt
-check holds them to the ones just built.
+check holds them to the ones just built. The views in ``handoff/`` are those
+of r11.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +582,26 @@ and clock-to-output arcs count from the registers' clock pins. A timer adds
 that delay only to a propagated clock, so the top level must propagate its
 clocks into the block, or every port arc is off by the insertion delay.
 The models carry no input drive, so the top level's own drivers count once.
-They hold one clock-to-output figure for each output, the late one, so a
-top level reads the block's output hold as better than the layout gives it.
+
+The models hold one clock-to-output figure for each output, the late one, so
+a top level reads the block's output hold as better than the layout gives
+it. On r11 the worst output hold read from the model is better than the full
+timer's by the margins in the table (``make handoff`` model check, both
+without derates, ``runs/reports/r11_handoff_model_check.txt``). The top
+level must keep at least that much extra hold margin on these outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - SS
+     - FF
+   * - trigger
+     - 15.8 ps
+     - 8.6 ps
+   * - AHB-Lite
+     - 8.7 ps
+     - 4.1 ps
 
 The ASAP7 technology LEF has its OVERLAP layer commented out. A top level
 that reads the abstract needs that layer enabled, as the read-back below
@@ -193,3 +629,6 @@ Checks
   and every net with a load must have parasitics.
 
 ``tests/handoff_tests.sh`` shows each of these checks failing on a bad input.
+On r11, 14 of the 16 steps pass. The model check fails at both corners, on
+the output hold rows given under Timing models and on nothing else, so
+``make handoff`` fails.
