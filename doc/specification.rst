@@ -1197,6 +1197,13 @@ its first sweep as the edge of the last ``trig_pulse`` that a disable lets
 through. One cycle either way is allowed, because "at once" and "is set" may
 each be read one edge apart.
 
+These runs leave three gaps. The one-cycle allowance lets an RTL one cycle
+off in the marker spacing pass, though two cycles are caught. The disable
+sweep has no gaps in the stream, so a disable that meets a base move still
+pending after a gap is not exercised, and a fault that keeps such a move
+passed ``enable``. No fault tried made the check that some rearm write shows
+both bits fail.
+
 Two checks stand outside the bench: a four-state simulation in Icarus in
 which no control output is unknown after reset, and a shift simulation
 through every scan chain.
