@@ -119,7 +119,7 @@ Area is standard-cell area without taps and fill.
      - 9,921.6 (sign-off)
    * - ``r12_margin_only.rst``
      - 8236ad6, on r10's clock-tree database
-     - global part of the route stage with the margin step as its only hold repair
+     - global part of the route stage with the margin step as its only hold repair; detailed routing to 80% of its second iteration (M7 85.4 mm, M2 50.4 mm after the first)
      - +2.6 (global route)
      - 0
      - +6.0 on every clock (FF, global route)

@@ -54,11 +54,47 @@ with the resizer's rounds. It placed 345 buffers more than the rounds and
 the step together did in r10 and r11, since a delay buffer in front of each
 endpoint does what the resizer can do with one buffer for several.
 
+Detailed routing
+----------------
+
+Detailed routing of this database started at 01:09 on twelve threads, with
+a CI run beside it for its first 50 minutes, and was still in its second
+iteration when the session had to land
+(``runs/reports/r12_detailed_route.txt``). Its first iteration took 49 min
+43 s and left 19,814 markers (r11: 37 min 9 s, 20,234), but the wiring sits
+on other layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the first iteration
+     - r12
+     - r11
+   * - M2, M3, M4
+     - 50.4, 82.7, 86.4 mm
+     - 96.0, 163.2, 137.0 mm
+   * - M5, M6, M7
+     - 42.0, 185.1, 85.4 mm
+     - 44.0, 88.5, 7.0 mm
+   * - all wire, vias
+     - 532.1 mm, 863,942
+     - 535.6 mm, 733,857
+
+So the layers that resistance-aware global routing chooses reach the
+router once the stage's incremental reroutes keep ``-resistance_aware``,
+which is the other change of 8236ad6. In r10 and r11 those reroutes ran
+without it, and the router wired M7 with a twelfth of the length. M2 and M3
+now carry half the wire they did, which is where r08's pin-access and
+end-of-line markers sat; whether that shortens the later iterations was not
+seen before the stop: the second iteration stood at 80% after 44 minutes
+with 4,838 markers, where r11's whole second iteration took 39 min 46 s and
+left 1,955, so the upper layers have not yet shown a shorter route.
+
 What failed or went unchecked
 -----------------------------
 
-* This database was not routed. Whether it meets hold after detailed
-  routing, as r11 did, rests on the same class margins and is not shown.
+* Detailed routing of this database did not finish, so whether it meets
+  hold after routing, as r11 did, and its router time are not shown.
 * The stage's wall time on an idle machine is not measured, so the 5-hour
   bound for a clean pass is still open. From r10 and r11, a clean pass
   would take about 48 min to the clock trees, the global part here, about

@@ -41,7 +41,7 @@ Every figure marked r11 comes from that run, with sign-off's own extraction. Set
 | die area (goal) | 56,403 um2 at most | 56,402.2 um2 | r11 `signoff run` goals |
 | sign-off in `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | r11 `signoff run`, commit 73dfaff |
 
-What is closed: the specification, interface specification and review table; the RTL at `SLIP` = 4 with the AHB-Lite reset fix; the testbench with sixteen tests in twelve runs, all passing, with coverage, mutants, the survivor's proof and the counter proofs in CI; the flow from a clean checkout to GDS in one command; the r11 layout of the current RTL, signed off with every own check passing; the hand-off views, built by `make handoff` from r11's layout and held to the build by sign-off's rebuilt check. What is open (see `signoff/pending`): a clean `make signoff` timed within 5 hours (r11 resumed from r10's global routing, whose hold rounds took most of its 2 h 33 min; commit 8236ad6 replaces them with the margin step, not yet run through detailed routing), and the hand-off timing models' output hold, which reads 15.8 ps (SS) and 8.6 ps (FF) better than the layout, since `write_timing_model` keeps one late clock-to-output figure per output. Weaknesses found and listed in the run records: three endpoints in r11 lost more hold in routing than the 6 ps margin of their class; the hresetn-to-ahb_hreadyout path has neither a setup nor a hold check (its reason is in the constraints).
+What is closed: the specification, interface specification and review table; the RTL at `SLIP` = 4 with the AHB-Lite reset fix; the testbench with sixteen tests in twelve runs, all passing, with coverage, mutants, the survivor's proof and the counter proofs in CI; the flow from a clean checkout to GDS in one command; the r11 layout of the current RTL, signed off with every own check passing; the hand-off views, built by `make handoff` from r11's layout and held to the build by sign-off's rebuilt check. What is open (see `signoff/pending`): a clean `make signoff` timed within 5 hours (r11 resumed from r10's global routing, whose hold rounds took most of its 2 h 33 min; commit 8236ad6 replaces them with the margin step and keeps resistance-aware layers in the stage's incremental reroutes; run r12's detailed routing of that stage moved M7 from 7 mm to 85 mm and halved M2 and M3, but did not finish within the session), and the hand-off timing models' output hold, which reads 15.8 ps (SS) and 8.6 ps (FF) better than the layout, since `write_timing_model` keeps one late clock-to-output figure per output. Weaknesses found and listed in the run records: three endpoints in r11 lost more hold in routing than the 6 ps margin of their class; the hresetn-to-ahb_hreadyout path has neither a setup nor a hold check (its reason is in the constraints).
 
 ## RTL freeze
 
