@@ -124,20 +124,27 @@ final: $(FINAL_UPSTREAM)
 # extracts the parasitics alone and the views are built before the whole run.
 SIGNOFF_CONFIG ?= signoff/kerkrade_cmp.toml
 SIGNOFF_OUT    ?= build/signoff/kerkrade_cmp
-SIGNOFF_JOBS   ?= 8
+# The own checks read only the final database and the extracted parasitics,
+# so they run beside the hand-off views and the whole sign-off run, on a copy
+# of the parasitics, since the whole run empties its folder first.
+SIGNOFF_JOBS   ?= 12
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS   ?=
+OWN_LOG        ?= $(WORK)/own_checks.log
+OWN_SPEF_DIR   ?= $(abspath $(SIGNOFF_OUT))/parasitics
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
-	  $(MAKE) --no-print-directory handoff; status=$$?; \
+	  rm -rf $(WORK)/own_spef && mkdir -p $(WORK)/own_spef && cp $(SIGNOFF_OUT)/parasitics/*.spef $(WORK)/own_spef/; \
+	  $(MAKE) --no-print-directory own-checks OWN_SPEF_DIR=$(WORK)/own_spef > $(OWN_LOG) 2>&1 & own=$$!; \
+	  HANDOFF_JOBS=4 $(MAKE) --no-print-directory handoff; status=$$?; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	  wait $$own || status=1; cat $(OWN_LOG); exit $$status
 
 OWN_ODB ?= $(RESULTS)/6_final.odb
 own-checks:
 	@status=0; \
-	export KCMP_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef; \
-	export KCMP_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/FF.spef; \
+	export KCMP_SPEF_SLOW=$(OWN_SPEF_DIR)/SS.spef; \
+	export KCMP_SPEF_FAST=$(OWN_SPEF_DIR)/FF.spef; \
 	for check in clock_report gray_report eb_read_report slvt_share outline_check; do \
 	  scripts/run_check $$check $(OWN_ODB) || status=1; \
 	done; \
