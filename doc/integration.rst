@@ -533,11 +533,15 @@ of r11.
      - pins from OpenROAD's abstract writer; the L from ``flow/outline.tcl`` as
        an OVERLAP shape and as the obstruction on M1 to M7, and the block's
        own supply straps on M8
-   * - timing models
+   * - timing models, late
      - ``kerkrade_cmp_SS.lib``, ``kerkrade_cmp_FF.lib``
      - ``write_timing_model`` in the functional mode, one corner per session,
        with sign-off's parasitics and the hand-off SDC less its driving cell;
        the supply ports become ``pg_pin`` groups
+   * - timing models, early
+     - ``kerkrade_cmp_SS_early.lib``, ``kerkrade_cmp_FF_early.lib``
+     - the late model with its output arcs lowered to the full timer's early
+       arrival, in the same session
    * - netlist
      - ``kerkrade_cmp.v``
      - the final netlist, copied
@@ -583,25 +587,22 @@ that delay only to a propagated clock, so the top level must propagate its
 clocks into the block, or every port arc is off by the insertion delay.
 The models carry no input drive, so the top level's own drivers count once.
 
-The models hold one clock-to-output figure for each output, the late one, so
-a top level reads the block's output hold as better than the layout gives
-it. On r11 the worst output hold read from the model is better than the full
-timer's by the margins in the table (``make handoff`` model check, both
-without derates, ``runs/reports/r11_handoff_model_check.txt``). The top
-level must keep at least that much extra hold margin on these outputs.
+``write_timing_model`` keeps one clock-to-output figure for each output, the
+late one, so a top level that read the block's output hold from that model
+alone would see it up to 15.8 ps better than the layout gives it (r11, SS,
+``trig_position[1]``). Each corner therefore has a second, early model. It is
+the late model with every output table lowered, for the rising and the
+falling edge apart, by a constant chosen so that at the hand-off SDC's load
+(10 fF) the arc gives the full timer's early arrival at that port. Input
+constraints and the clock insertion arcs are the same in both. A top level
+reads the late model for setup and the early one for hold, in OpenSTA or
+OpenROAD as::
 
-.. list-table::
-   :header-rows: 1
+    read_liberty -corner ss -max kerkrade_cmp_SS.lib
+    read_liberty -corner ss -min kerkrade_cmp_SS_early.lib
 
-   * - outputs
-     - SS
-     - FF
-   * - trigger
-     - 15.8 ps
-     - 8.6 ps
-   * - AHB-Lite
-     - 8.7 ps
-     - 4.1 ps
+The combinational arc from ``hresetn`` to ``ahb_hreadyout`` keeps its late
+value in the early model, since the SDC cuts that path in both checks.
 
 The ASAP7 technology LEF has its OVERLAP layer commented out. A top level
 that reads the abstract needs that layer enabled, as the read-back below
@@ -615,12 +616,13 @@ Checks
 * Each hand-off SDC gives every port path the slack that the source SDC
   gives it, once the move from the register nearest the mean to the mean
   is allowed for, within 1 ps (``sdc_check.txt``).
-* Each model, instantiated alone in a top level in OpenSTA with the hand-off
-  SDC's clocks and port constraints, gives the worst setup and hold slack of
+* Each corner's pair of models, instantiated alone in a top level in OpenSTA
+  with the hand-off SDC's clocks and port constraints, the late model read
+  with ``-max`` and the early one with ``-min``, gives the worst setup and hold slack of
   each lane, the trigger outputs and the AHB-Lite inputs and outputs within
   2 ps of the full timer on the layout, both without derates
   (``model_check.txt``).
-* The abstract and both models are read into OpenROAD, where a warning on
+* The abstract and all four models are read into OpenROAD, where a warning on
   reading fails the step. The abstract must have the outline's size, its
   supply pins on M9 alone, nothing over the notch and the L covered on M1 to
   M7, and each model the abstract's signal pins.
@@ -629,6 +631,6 @@ Checks
   and every net with a load must have parasitics.
 
 ``tests/handoff_tests.sh`` shows each of these checks failing on a bad input.
-On r11, 14 of the 16 steps pass. The model check fails at both corners, on
-the output hold rows given under Timing models and on nothing else, so
-``make handoff`` fails.
+On r11's layout all 16 steps pass, and each hold row of the model check is
+within 0.1 ps of the full timer at both corners
+(``runs/reports/r11_handoff_early_models.txt``).

@@ -2,7 +2,7 @@
 # (make handoff), from the final layout and sign-off's parasitics, and the
 # full timer's figures for the ports that the model check compares.
 if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
-foreach name {KCMP_CORNER KCMP_HANDOFF_SDC KCMP_MODEL KCMP_MODEL_WORK} {
+foreach name {KCMP_CORNER KCMP_HANDOFF_SDC KCMP_MODEL KCMP_MODEL_EARLY KCMP_MODEL_WORK} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL: $name is not set"
     exit 2
@@ -90,6 +90,132 @@ foreach row $rows {
   puts $file [join $row \t]
 }
 close $file
+
+# Early model
+# write_timing_model keeps the late clock-to-output delay of each output, so
+# a top level would read output hold from it as much as 16 ps better than the
+# full timer does. The early model is the same model with each output arc
+# lowered, edge by edge, so that at the hand-off SDC's load it gives the full
+# timer's early arrival at the port. A top level reads it with
+# read_liberty -min beside the late model.
+proc port_delay {kind from port edge side} {
+  set ends [find_timing_paths -from $from -${edge}_to [get_ports $port] -path_delay $side \
+              -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0 && $kind eq "port"} {
+    return ""
+  }
+  if {[llength $ends] != 1} {
+    puts "FAIL: [llength $ends] $side paths from [get_full_name $from] to $port ($edge)"
+    exit 1
+  }
+  set points [get_property [lindex $ends 0] points]
+  set arrival [get_property [lindex $points end] arrival]
+  # from an input port, without its input delay
+  if {$kind eq "port"} {
+    set arrival [expr {$arrival - [get_property [lindex $points 0] arrival]}]
+  }
+  return $arrival
+}
+# linear in load between the table's points, as the timer reads it
+proc table_value {loads delays load} {
+  set last [expr {[llength $loads] - 1}]
+  set i 0
+  while {$i < $last - 1 && $load > [lindex $loads [expr {$i + 1}]]} { incr i }
+  lassign [lrange $loads $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $delays $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+set clock_of [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_full_name $source] $clock
+  }
+}
+set early_lines {}
+set state outside
+set shifted 0
+set kept 0
+foreach line [split $model \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set direction ""
+    set pin_cap ""
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+  } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_cap]} {
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^(\s*)(cell_rise|cell_fall)\(} $line -> indent table]} {
+    set state $table
+    set index ""
+  } elseif {$state ne "outside" && [regexp {^\s*index_1\("([^"]*)"\);$} $line -> index]} {
+  } elseif {$state ne "outside" && [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent values]} {
+    if {$direction eq "output"} {
+      if {$type in {rising_edge falling_edge} && [dict exists $clock_of $related]} {
+        set kind clock
+        set from [dict get $clock_of $related]
+      } elseif {$type eq "combinational" && [llength [get_ports -quiet $related]]} {
+        set kind port
+        set from [get_ports $related]
+      } else {
+        puts "FAIL: output $pin has a $type arc from $related, which the early model does not handle"
+        exit 1
+      }
+      set edge [expr {$state eq "cell_rise" ? "rise" : "fall"}]
+      set late [port_delay $kind $from $pin $edge max]
+      set early [port_delay $kind $from $pin $edge min]
+      # A combinational arc that the SDC cuts in both checks (the reset's arc
+      # to ahb_hreadyout) has no early figure and keeps the late one.
+      if {$late eq "" && $early eq ""} {
+        lappend early_lines $line
+        incr kept
+        set state outside
+        continue
+      }
+      if {$late eq "" || $early eq ""} {
+        puts "FAIL: $pin ($edge) from [get_full_name $from] has a path in one check only"
+        exit 1
+      }
+      set loads [lmap value [split $index ,] {string trim $value}]
+      set delays [lmap value [split $values ,] {string trim $value}]
+      if {$pin_cap eq "" || [llength $loads] < 2 || [llength $loads] != [llength $delays]} {
+        puts "FAIL: unparsed output table of $pin ($edge)"
+        exit 1
+      }
+      set load [expr {$pin_cap + [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin] max]]}]
+      set at_load [table_value $loads $delays $load]
+      set offset [expr {$at_load - $early}]
+      if {$offset < -5 || $offset > 100} {
+        puts "FAIL: the late model at $pin ($edge) is $offset ps above the early arrival"
+        exit 1
+      }
+      set values [join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - $offset}]}] ,]
+      set line "${indent}values(\"$values\");"
+      incr shifted
+    }
+    set state outside
+  } elseif {$state ne "outside" && [regexp {values\(} $line]} {
+    puts "FAIL: unparsed table in the model: $line"
+    exit 1
+  }
+  lappend early_lines $line
+}
+if {$shifted == 0} {
+  puts "FAIL: no output arc in $::env(KCMP_MODEL)"
+  exit 1
+}
+set early [join $early_lines \n]
+if {[regsub {library\s*\(\s*"?kerkrade_cmp_([A-Z]+)"?\s*\)} $early {library (kerkrade_cmp_\1_early)} early] != 1} {
+  puts "FAIL: no library name in $::env(KCMP_MODEL)"
+  exit 1
+}
+set file [open $::env(KCMP_MODEL_EARLY) w]
+puts -nonewline $file $early
+close $file
+puts "handoff_model $corner: early model with $shifted output tables lowered, $kept of a false path kept"
 
 # Clocks and port constraints for the model check's top level, as the timer
 # holds them. The clocks stay propagated: the model gives the insertion

@@ -1,8 +1,9 @@
 # Timing model against the full timer (make handoff, run in sta). A top
-# level that holds only the block's model is timed with the same clocks and
-# port constraints, and the worst setup and hold slack of each port group
-# must match the figure that the full timer gave on the layout.
-foreach name {KCMP_CORNER KCMP_MODEL KCMP_MODEL_WORK KCMP_REPORT} {
+# level that holds only the block's models, the late one for setup and the
+# early one for hold, is timed with the same clocks and port constraints, and
+# the worst setup and hold slack of each port group must match the figure
+# that the full timer gave on the layout.
+foreach name {KCMP_CORNER KCMP_MODEL KCMP_MODEL_EARLY KCMP_MODEL_WORK KCMP_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL: $name is not set"
     exit 2
@@ -12,7 +13,8 @@ set corner $::env(KCMP_CORNER)
 set work $::env(KCMP_MODEL_WORK)
 set tolerance 2.0
 
-read_liberty $::env(KCMP_MODEL)
+read_liberty -max $::env(KCMP_MODEL)
+read_liberty -min $::env(KCMP_MODEL_EARLY)
 read_verilog [file join $work top_$corner.v]
 link_design kerkrade_cmp_top
 read_sdc [file join $work ports_$corner.sdc]
@@ -48,7 +50,7 @@ foreach row $rows {
 }
 
 set report [open $::env(KCMP_REPORT) w]
-puts $report "Model $::env(KCMP_MODEL) at $corner against the full timer, tolerance $tolerance ps"
+puts $report "Models [file tail $::env(KCMP_MODEL)] (setup) and [file tail $::env(KCMP_MODEL_EARLY)] (hold) at $corner against the full timer, tolerance $tolerance ps"
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]

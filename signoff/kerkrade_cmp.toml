@@ -123,3 +123,11 @@ built = "build/handoff/kerkrade_cmp_SS.lib"
 [[rebuilt]]
 committed = "handoff/kerkrade_cmp_FF.lib"
 built = "build/handoff/kerkrade_cmp_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/kerkrade_cmp_SS_early.lib"
+built = "build/handoff/kerkrade_cmp_SS_early.lib"
+
+[[rebuilt]]
+committed = "handoff/kerkrade_cmp_FF_early.lib"
+built = "build/handoff/kerkrade_cmp_FF_early.lib"

@@ -13,7 +13,8 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 work="$root/build/checks/handoff_tests"
 rm -rf "$work"
 mkdir -p "$work"
-for file in kerkrade_cmp.lef kerkrade_cmp_SS.lib kerkrade_cmp_FF.lib kerkrade_cmp_func_SS.sdc kerkrade_cmp.v \
+for file in kerkrade_cmp.lef kerkrade_cmp_SS.lib kerkrade_cmp_FF.lib kerkrade_cmp_SS_early.lib kerkrade_cmp_FF_early.lib \
+  kerkrade_cmp_func_SS.sdc kerkrade_cmp.v \
   work/model/top_SS.v work/ports_func_SS.tsv work/clocks_func_SS.tsv; do
   [ -r "$handoff/$file" ] || { echo "handoff tests: no $handoff/$file, run make handoff first"; exit 1; }
 done
@@ -62,7 +63,8 @@ expect_failure sdc_no_helper "does not hold the helper line exactly once" \
 sed '/^set_driving_cell /d' "$handoff/kerkrade_cmp_func_SS.sdc" >"$work/no_driving_cell.sdc"
 expect_failure model_no_driving_cell "does not set the driving cell on exactly one line" \
   session model_no_driving_cell "$root/flow/handoff_model.tcl" KCMP_SPEF="$handoff/kerkrade_cmp_SS.spef" KCMP_CORNER=SS \
-  KCMP_HANDOFF_SDC="$work/no_driving_cell.sdc" KCMP_MODEL="$work/no_driving_cell.lib" KCMP_MODEL_WORK="$work/model"
+  KCMP_HANDOFF_SDC="$work/no_driving_cell.sdc" KCMP_MODEL="$work/no_driving_cell.lib" \
+  KCMP_MODEL_EARLY="$work/no_driving_cell_early.lib" KCMP_MODEL_WORK="$work/model"
 
 # A hand-off SDC whose core_clk twin is 10 ps late
 awk '/^set_clock_latency .*core_clk_at_registers/ { $2 = $2 + 10 } { print }' \
@@ -72,10 +74,17 @@ expect_failure sdc_late_twin "port paths differ from the source SDC" \
   KCMP_MODE=func KCMP_HANDOFF_SDC="$work/late_twin.sdc" KCMP_PORT_SLACKS="$handoff/work/ports_func_SS.tsv" \
   KCMP_CLOCK_ARRIVALS="$handoff/work/clocks_func_SS.tsv" KCMP_REPORT="$work/late_twin.txt"
 
-# The fast model checked against the slow corner's full timer
+# The fast models checked against the slow corner's full timer, and the late
+# model read for hold in place of the early one
 expect_failure model_wrong_corner "handoff_model_check SS: FAIL" \
-  env KCMP_CORNER=SS KCMP_MODEL="$handoff/kerkrade_cmp_FF.lib" KCMP_MODEL_WORK="$handoff/work/model" \
+  env KCMP_CORNER=SS KCMP_MODEL="$handoff/kerkrade_cmp_FF.lib" KCMP_MODEL_EARLY="$handoff/kerkrade_cmp_FF_early.lib" \
+  KCMP_MODEL_WORK="$handoff/work/model" \
   KCMP_REPORT="$work/model_wrong_corner.txt" sta -no_init -no_splash -exit "$root/scripts/handoff_model_check.tcl"
+sed 's/^library (kerkrade_cmp_SS)/library (kerkrade_cmp_SS_late_copy)/' "$handoff/kerkrade_cmp_SS.lib" >"$work/late_as_early.lib"
+expect_failure model_late_for_hold "hold .*over 2.0 ps" \
+  env KCMP_CORNER=SS KCMP_MODEL="$handoff/kerkrade_cmp_SS.lib" KCMP_MODEL_EARLY="$work/late_as_early.lib" \
+  KCMP_MODEL_WORK="$handoff/work/model" \
+  KCMP_REPORT="$work/model_late_for_hold.txt" sta -no_init -no_splash -exit "$root/scripts/handoff_model_check.tcl"
 
 # The abstract read with the platform's own technology LEF, whose OVERLAP
 # layer is commented out, and an abstract whose M3 obstruction covers the
@@ -97,7 +106,7 @@ expect_failure lane_table_off "is not the layout's" \
   KCMP_LANE_TABLE="$work/lane_pins.rst" KCMP_INTEGRATION_DOC="$work/integration.rst"
 
 # A netlist with one cell that no library has
-sed '0,/^ *BUFx10_ASAP7_75t_SL /s//  NOSUCHCELL_ASAP7_75t_SL /' "$handoff/kerkrade_cmp.v" >"$work/unknown_cell.v"
+sed -E '0,/^ *[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL) /s//  NOSUCHCELL_ASAP7_75t_SL /' "$handoff/kerkrade_cmp.v" >"$work/unknown_cell.v"
 expect_failure netlist_unknown_cell "NOSUCHCELL" \
   session netlist_unknown_cell "$root/flow/handoff_netlist.tcl" KCMP_NETLIST="$work/unknown_cell.v" \
   KCMP_SPEFS="$handoff/kerkrade_cmp_SS.spef"
