@@ -399,7 +399,15 @@ block leaves of the 3% per rail, up to these pins.
      - the same
 
 The block draws 101.0 mW on the testbench's workload at TT, 76.1 mW of it
-in the macros (r11 ``signoff run`` power, an estimate).
+in the macros (r11 ``signoff run`` power, an estimate). The macro figure
+counts each SRAM twice. Sign-off adds the specification's 4.5 mW for each
+256x128 macro and 3 mW for each 256x64 macro (45.0 mW in all) to what the
+macros' Liberty views give, and those views give 2.82 mW a macro (31.1 mW),
+nearly all of it internal power on the clock pin, which the views charge on
+every cycle whether or not the macro is enabled (r11 ``power/instances.tsv``:
+2.69 mW internal power in each macro, down to banks with under 1 nW of
+switching power). The power and IR figures above are therefore
+conservative by about 31 mW, and the logic alone draws about 25 mW.
 
 Scan
 ====
