@@ -525,7 +525,7 @@ signoff`` does first. It runs no flow stage again, and it stops with a
 message if the database or the parasitics are missing. The abstract and the
 two timing models are also kept in ``handoff/``, where sign-off's rebuilt
 check holds them to the ones just built. The views in ``handoff/`` are those
-of r11.
+of r13.
 
 .. list-table::
    :header-rows: 1
