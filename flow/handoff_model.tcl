@@ -50,6 +50,42 @@ foreach {supply type level} [list VDD primary_power $voltage VSS primary_ground 
   lappend voltage_maps "  voltage_map ($supply, $level);"
 }
 set model [regsub {\n  nom_voltage[^\n]*\n} $model "&[join $voltage_maps \n]\n"]
+
+# The model writer lists a pin's timing groups in no fixed order, so two
+# runs on one layout differ. Each pin's groups are sorted by related pin and
+# timing type, so that sign-off's rebuilt check can compare the views.
+set sorted_lines {}
+set groups {}
+set group {}
+foreach line [split $model \n] {
+  if {[llength $group]} {
+    lappend group $line
+    if {$line eq "      \}"} {
+      # clock tree path groups have no related pin
+      set related ""
+      regexp {related_pin : "([^"]*)";} [join $group \n] -> related
+      if {![regexp {timing_type : (\w+);} [join $group \n] -> type]} {
+        puts "FAIL: a timing group without a timing type in $::env(KCMP_MODEL)"
+        exit 1
+      }
+      lappend groups [list $related $type [join $group \n]]
+      set group {}
+    }
+  } elseif {$line eq "      timing() \{"} {
+    set group [list $line]
+  } else {
+    foreach sorted [lsort -index 0 [lsort -index 1 [lsort -index 2 $groups]]] {
+      lappend sorted_lines [lindex $sorted 2]
+    }
+    set groups {}
+    lappend sorted_lines $line
+  }
+}
+if {[llength $group] || [llength $groups]} {
+  puts "FAIL: unterminated timing group in $::env(KCMP_MODEL)"
+  exit 1
+}
+set model [join $sorted_lines \n]
 set file [open $::env(KCMP_MODEL) w]
 puts -nonewline $file $model
 close $file
