@@ -6,10 +6,11 @@ These notes are for the owners of the lane PHY and of the top level. They
 give what the block expects at its boundary beyond the port table of the
 Kerkrade-CMP interface specification, and say which hand-off views exist.
 
-The layout handed off is that of run r11. Its whole ``signoff run`` gave
-SIGNOFF PASS in both modes, and the own checks pass. It was not made by one
-clean ``make signoff``, as its run record gives. Every measured figure
-below comes from r11's final database (``6_final.odb``) with sign-off's SS
+The layout handed off is that of run r13. Its whole ``signoff run`` gave
+SIGNOFF PASS in both modes, and the own checks pass. Its flow ran from a
+fresh checkout and its sign-off part in a second ``make signoff`` on the
+same build, as its run record gives. Every measured figure
+below comes from r13's final database (``6_final.odb``) with sign-off's SS
 and FF extraction of it, and each table says which report or query gave it.
 The SRAM macros have typical views only, and their power is only what those
 views and the per-macro power of the Kerkrade-CMP specification (Routing and
@@ -24,7 +25,7 @@ PHY sits in the notch at the northeast, 157.302 um wide and 88.02 um deep.
 The outline comes from ``flow/outline.tcl``, which derives it from the
 synthesized cell area with scan flops at 53% utilization over the L. It was
 fixed at RTL freeze and stands for the current RTL, at 52.98% over the L
-in r11's ``outline_check``. The abstract carries the L as an OVERLAP shape and
+in r13's ``outline_check``. The abstract carries the L as an OVERLAP shape and
 leaves the notch free.
 
 Lane pins
@@ -68,7 +69,7 @@ gives the pin centres at each lane's ends and middle.
 
 ``make handoff`` writes every lane pin's edge, layer and centre on the final
 layout to ``build/handoff/lane_pins.txt``, in order away from the inner
-corner, and fails if this table no longer matches the layout. On r11 it
+corner, and fails if this table no longer matches the layout. On r13 it
 matches.
 
 Lane timing
@@ -81,16 +82,16 @@ after that edge reaches the ``rx_clkN`` pin. This is a pin-to-pin budget, so
 the PHY needs no figure of the block's clock tree to meet it. The functional
 SDC sets it with ``set_input_delay`` against the clock, whose tree the timer
 propagates from the pin, and adds the clock's uncertainty. Sign-off run
-r11 meets the budget at SS, TT and FF.
+r13 meets the budget at SS, TT and FF.
 
 The insertion delay inside the block is given for the PHY's own clock
 planning. Each lane has 65 lane input registers (``input_word_q``, data
 and marker). Their arrival was measured with one OpenSTA
-query in OpenROAD on r11's final database, with the functional SDC and
+query in OpenROAD on r13's final database, with the functional SDC and
 sign-off's SPEF, one corner per session. The earliest figure is the early
 arrival (0.95 derate) and the latest the late arrival (1.05 derate). The
 whole tree of each clock, all 1,130 registers, is the own clock report's
-(r11 ``scripts/run_check clock_report``, late arrivals), against the
+(r13 ``scripts/run_check clock_report``, late arrivals), against the
 specification's limits of 350 ps insertion delay and 80 ps skew.
 
 .. list-table::
@@ -104,52 +105,52 @@ specification's limits of 350 ps insertion delay and 80 ps skew.
      - whole tree, skew
    * - ``rx_clk0``
      - SS
-     - 156.6 ps
-     - 184.9 ps
-     - 212.0 ps
-     - 33.7 ps
+     - 158.2 ps
+     - 184.2 ps
+     - 202.8 ps
+     - 22.7 ps
    * - ``rx_clk1``
      - SS
-     - 151.2 ps
-     - 183.4 ps
-     - 183.4 ps
-     - 10.6 ps
+     - 153.5 ps
+     - 183.5 ps
+     - 185.6 ps
+     - 10.3 ps
    * - ``rx_clk2``
      - SS
-     - 157.3 ps
-     - 187.4 ps
-     - 190.7 ps
-     - 11.5 ps
+     - 162.5 ps
+     - 191.7 ps
+     - 195.4 ps
+     - 10.4 ps
    * - ``rx_clk3``
      - SS
-     - 152.1 ps
-     - 177.6 ps
-     - 201.4 ps
-     - 27.7 ps
+     - 152.9 ps
+     - 179.1 ps
+     - 195.2 ps
+     - 20.5 ps
    * - ``rx_clk0``
      - FF
-     - 96.3 ps
-     - 115.0 ps
-     - 136.6 ps
-     - 27.6 ps
+     - 97.0 ps
+     - 114.1 ps
+     - 126.1 ps
+     - 16.3 ps
    * - ``rx_clk1``
      - FF
-     - 96.0 ps
-     - 119.0 ps
-     - 119.0 ps
-     - 12.5 ps
+     - 96.3 ps
+     - 115.5 ps
+     - 115.5 ps
+     - 7.4 ps
    * - ``rx_clk2``
      - FF
-     - 98.0 ps
-     - 118.8 ps
-     - 120.0 ps
-     - 8.9 ps
+     - 100.6 ps
+     - 119.8 ps
+     - 120.9 ps
+     - 6.9 ps
    * - ``rx_clk3``
      - FF
-     - 97.2 ps
-     - 114.3 ps
-     - 130.2 ps
-     - 20.2 ps
+     - 98.0 ps
+     - 115.6 ps
+     - 123.8 ps
+     - 13.1 ps
 
 Lane resets
 ===========
@@ -177,7 +178,7 @@ Other pins
 The trigger outputs, ``core_clk`` and ``core_rst_n`` sit on the west edge,
 beside the trigger registers. The AHB-Lite port, ``hclk``, ``hresetn`` and the
 test and scan ports sit on the south edge of the west column. The pin
-centres are those of r11's abstract.
+centres are those of r13's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +214,7 @@ The top level balances ``core_clk`` with the acquisition controller and
 That mean is the balance point in the table. It is the average over the
 clock's registers of the midpoint between each register's early and late
 arrival, as sign-off's SDC helper measures it, and the hand-off SDC of each
-corner states it in its head (r11 ``make handoff``). The own clock report (r11
+corner states it in its head (r13 ``make handoff``). The own clock report (r13
 ``scripts/run_check clock_report``) gives the spread of the late arrivals,
 and its mean is the figure held to the specification's insertion delay
 limit. Sign-off's
@@ -234,40 +235,40 @@ shift-mode clock report gives the same figures as the functional one.
      - port registers from the balance point
    * - ``core_clk``
      - SS
-     - 283.4 ps
-     - 285.1 ps
-     - 302.3 ps
-     - 322.9 ps
-     - 37.8 ps
-     - 14.7 ps
+     - 290.2 ps
+     - 292.5 ps
+     - 309.3 ps
+     - 331.1 ps
+     - 38.5 ps
+     - 14.9 ps
    * - ``core_clk``
      - FF
-     - 177.1 ps
-     - 176.3 ps
-     - 188.5 ps
-     - 211.1 ps
-     - 34.8 ps
-     - 16.3 ps
+     - 180.4 ps
+     - 179.3 ps
+     - 191.9 ps
+     - 216.3 ps
+     - 36.9 ps
+     - 17.9 ps
    * - ``hclk``
      - SS
-     - 63.8 ps
-     - 66.6 ps
-     - 68.9 ps
-     - 70.5 ps
-     - 3.8 ps
-     - 2.0 ps
+     - 64.5 ps
+     - 67.8 ps
+     - 69.6 ps
+     - 70.7 ps
+     - 2.9 ps
+     - 1.6 ps
    * - ``hclk``
      - FF
-     - 39.7 ps
-     - 40.4 ps
-     - 42.6 ps
-     - 44.7 ps
-     - 4.4 ps
-     - 2.0 ps
+     - 39.9 ps
+     - 41.1 ps
+     - 42.8 ps
+     - 43.9 ps
+     - 2.8 ps
+     - 1.5 ps
 
 The figures cover the 8,058 ``core_clk`` and 96 ``hclk`` registers. The
 eleven SRAM clock pins are not among them, and the own clock report lists
-them apart (``runs/reports/r11_own_checks.txt``).
+them apart (``runs/reports/r13_own_checks.txt``).
 
 Trigger and AHB-Lite timing
 ===========================
@@ -301,9 +302,9 @@ specification. Every port, the lane inputs included, is timed with a
      - out
      - 1.8 ns, 0 ns
 
-Sign-off run r11 meets every budget at SS, TT and FF. Its tightest output
-checks are the setup of ``trig_timestamp[4]``, +233.2 ps at SS, and the hold
-of ``ahb_hrdata[13]``, +52.5 ps at FF, both counted from the register
+Sign-off run r13 meets every budget at SS, TT and FF. Its tightest output
+checks are the setup of ``trig_timestamp[4]``, +229.2 ps at SS, and the hold
+of ``ahb_hrdata[13]``, +53.0 ps at FF, both counted from the register
 nearest the mean as sign-off does.
 
 ``ahb_hreadyout`` is high whenever ``hresetn`` is low. It comes from one gate
@@ -359,7 +360,7 @@ Power
 The block's supply pins are its M9 straps, 15 for each net. They are
 vertical and 1.6 um wide at a pitch of 21.6 um for each net, with each VSS
 strap 3.2 um west of a VDD strap. The top level connects its grid to them.
-The table gives the strap centres and ends in r11's abstract.
+The table gives the strap centres and ends in r13's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +378,7 @@ The table gives the strap centres and ends in r11's abstract.
      - 7 straps, x = 177.34 to 306.94 um
      - 1 strap, x = 155.74 um, y = 0.531 to 91.74 um
 
-Sign-off's static IR drop check on r11 takes ideal supplies at these 15 pin
+Sign-off's static IR drop check on r13 takes ideal supplies at these 15 pin
 shapes of each net. Its figures rest on the macros' power and are estimates.
 Drops of the levels add, so the top level's grid may drop only what the
 block leaves of the 3% per rail, up to these pins.
@@ -398,13 +399,13 @@ block leaves of the 3% per rail, up to these pins.
      - 58%
      - the same
 
-The block draws 101.0 mW on the testbench's workload at TT, 76.1 mW of it
-in the macros (r11 ``signoff run`` power, an estimate). The macro figure
+The block draws 101.1 mW on the testbench's workload at TT, 76.1 mW of it
+in the macros (r13 ``signoff run`` power, an estimate). The macro figure
 counts each SRAM twice. Sign-off adds the specification's 4.5 mW for each
 256x128 macro and 3 mW for each 256x64 macro (45.0 mW in all) to what the
 macros' Liberty views give, and those views give 2.82 mW a macro (31.1 mW),
 nearly all of it internal power on the clock pin, which the views charge on
-every cycle whether or not the macro is enabled (r11 ``power/instances.tsv``:
+every cycle whether or not the macro is enabled (r13 ``power/instances.tsv``:
 2.69 mW internal power in each macro, down to banks with under 1 nW of
 switching power). The power and IR figures above are therefore
 conservative by about 31 mW, and the logic alone draws about 25 mW.
@@ -415,8 +416,8 @@ Scan
 The block is full scan with ten chains, none crossing a clock domain.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths
 and polarities are those of ``scan_chains.txt``, which the scan stitching
-writes in r11's flow. In an inverting chain ``scan_out`` gives the complement
-of each bit shifted in. r11's scan shift simulation shifts all ten chains
+writes in r13's flow. In an inverting chain ``scan_out`` gives the complement
+of each bit shifted in. r13's scan shift simulation shifts all ten chains
 on the netlist of the final database with the expected length and polarity.
 
 .. list-table::
@@ -462,9 +463,9 @@ bus from its source register's clock pin to the first synchronizer stage,
 which is what the SDC's ``set_max_delay -ignore_clock_latency`` bounds. The
 spread is the difference between the bits' arrivals at the first stage, each
 counted from its launch clock edge to its capture flop's clock edge, as the
-synchronizer sees them. The figures are r11's Gray pointer report
+synchronizer sees them. The figures are r13's Gray pointer report
 (``scripts/run_check gray_report`` with sign-off's SPEF,
-``runs/reports/r11_gray_report.txt``), against the specification's limits
+``runs/reports/r13_gray_report.txt``), against the specification's limits
 of 800 ps delay and 200 ps spread. Every bus passes at both corners.
 
 .. list-table::
@@ -476,45 +477,45 @@ of 800 ps delay and 200 ps spread. Every bus passes at both corners.
      - delay, FF
      - spread, FF
    * - lane 0 write
-     - 134.4 ps
-     - 26.2 ps
-     - 71.3 ps
-     - 15.9 ps
+     - 134.1 ps
+     - 21.3 ps
+     - 71.0 ps
+     - 13.3 ps
    * - lane 0 read
-     - 132.7 ps
-     - 17.4 ps
-     - 70.2 ps
-     - 11.5 ps
-   * - lane 1 write
-     - 130.4 ps
-     - 22.8 ps
-     - 69.3 ps
-     - 15.6 ps
-   * - lane 1 read
-     - 126.1 ps
-     - 12.8 ps
-     - 66.9 ps
-     - 8.9 ps
-   * - lane 2 write
-     - 131.0 ps
-     - 17.0 ps
-     - 69.6 ps
-     - 11.2 ps
-   * - lane 2 read
-     - 125.7 ps
-     - 29.8 ps
-     - 66.8 ps
-     - 22.0 ps
-   * - lane 3 write
-     - 135.6 ps
-     - 14.5 ps
-     - 72.0 ps
-     - 8.6 ps
-   * - lane 3 read
-     - 127.1 ps
+     - 131.3 ps
+     - 16.8 ps
+     - 69.4 ps
      - 10.5 ps
-     - 67.5 ps
-     - 7.3 ps
+   * - lane 1 write
+     - 129.1 ps
+     - 21.3 ps
+     - 68.5 ps
+     - 14.1 ps
+   * - lane 1 read
+     - 125.1 ps
+     - 11.9 ps
+     - 66.5 ps
+     - 8.4 ps
+   * - lane 2 write
+     - 132.7 ps
+     - 11.2 ps
+     - 70.2 ps
+     - 8.0 ps
+   * - lane 2 read
+     - 125.8 ps
+     - 27.1 ps
+     - 66.9 ps
+     - 19.7 ps
+   * - lane 3 write
+     - 137.7 ps
+     - 18.5 ps
+     - 72.9 ps
+     - 9.4 ps
+   * - lane 3 read
+     - 125.8 ps
+     - 13.6 ps
+     - 66.9 ps
+     - 7.5 ps
 
 Hand-off views
 ==============
@@ -597,8 +598,8 @@ The models carry no input drive, so the top level's own drivers count once.
 
 ``write_timing_model`` keeps one clock-to-output figure for each output, the
 late one, so a top level that read the block's output hold from that model
-alone would see it up to 15.8 ps better than the layout gives it (r11, SS,
-``trig_position[1]``). Each corner therefore has a second, early model. It is
+alone would see it up to 19.5 ps better than the layout gives it (r13, SS,
+``trig_timestamp[25]``). Each corner therefore has a second, early model. It is
 the late model with every output table lowered, for the rising and the
 falling edge apart, by a constant chosen so that at the hand-off SDC's load
 (10 fF) the arc gives the full timer's early arrival at that port. Input
@@ -639,6 +640,6 @@ Checks
   and every net with a load must have parasitics.
 
 ``tests/handoff_tests.sh`` shows each of these checks failing on a bad input.
-On r11's layout all 16 steps pass, and each hold row of the model check is
-within 0.1 ps of the full timer at both corners
-(``runs/reports/r11_handoff_early_models.txt``).
+On r13's layout all 16 steps pass (``runs/reports/r13_signoff.txt``), and each
+hold row of the model check is within 0.1 ps of the full timer at both
+corners (``runs/reports/r13_handoff_model_check.txt``).

@@ -126,3 +126,12 @@ Area is standard-cell area without taps and fill.
      - 0
      - not routed
      - n/a
+   * - ``r13_clean_pass.rst``
+     - 5b21511 (fresh clone, synthesis to final); sign-off at a7855cf
+     - make signoff from a fresh checkout to the final database in 3 h 21 min, the ECO finding nothing; hand-off views, a whole sign-off run (SIGNOFF PASS, 29 checks) and the own checks on the same build
+     - +61.6 (sign-off, extracted), +20.2 (global route), +35.2 (placement)
+     - 0
+     - +12.5 (SS), +8.3 (TT), +0.7 (FF), sign-off
+     - 0
+     - 0 router markers after seven iterations (1 h 54 min); drc and lvs pass
+     - 9,864.6 (sign-off)

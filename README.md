@@ -2,46 +2,48 @@
 
 Kerkrade-CMP is the compare-to-reference trigger of a 32-channel, 4 GS/s logic analyzer. It takes four 500 MHz sampler lanes, aligns them on their markers, and compares every sample with a golden acquisition held in eight on-chip reference banks, allowing a channel mask, up to two samples of edge tolerance and a slip window of ±`SLIP` samples. When the stream leaves the reference, it raises `trig_pulse` with the reference position and a 48-bit timestamp, and logs each search in a 256-entry event log. It is one flat ASAP7 block, `kerkrade_cmp`, with eleven SRAM macros, closed at a 1.0 GHz core clock with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Routed layout of run r11: the L outline with the eight reference banks in the east arm, M6 wiring over them, and the lane pins at the notch's inner corner](runs/images/r11_routed.png)
+![Routed layout of run r13: the L outline with the eight reference banks in the east arm, M6 and M7 wiring over the west part, and the lane pins at the notch's inner corner](runs/images/r13_routed.png)
 
 ## Targets and results
 
-The block is **signed off** on the layout of run r11 (`runs/r11_route_margin.rst`): `signoff run` in both modes gave SIGNOFF PASS, with 29 checks passed and 5 not applicable (frozen, antenna, levels, faults, record, each with its reason in `runs/reports/r11_signoff.txt`), and every own check passed on the same database. The layout is of the current RTL. It was not made by one clean `make signoff`: r10's pass of commit 2c47882 to 85595ab was stopped by the end of a session after its global routing, and r11 added the route stage's hold-margin step of commit 8a5125f to r10's saved global-route database, routed it with the stage's own settings, and then ran the ECO and final stages under `make` at 8a5125f, with the route stage's stamp written by hand for 8a5125f's inputs. Sign-off's extraction, `make handoff`, the whole `signoff run` and the own checks ran at commit 73dfaff on that build. A clean pass within 5 hours is still open (see below).
+The block is **signed off** on the layout of run r13 (`runs/r13_clean_pass.rst`), which `make` built from a fresh checkout: `make signoff` ran the flow from synthesis to the final database at commit 5b21511 (3 h 21 min, the ECO stage finding nothing to mend), and `make signoff` at commit a7855cf, on the same build with every flow stage's inputs unchanged, ran sign-off's extraction, the hand-off views, the whole `signoff run` in both modes and the own checks (33 min 17 s). The views of this layout were committed between the two, since sign-off's rebuilt check holds `handoff/` to the build. The whole run gave SIGNOFF PASS in both modes, with 29 checks passed and 5 not applicable (frozen, antenna, levels, faults, record, each with its reason in `runs/reports/r13_signoff.txt`), and every own check passed on the same database.
 
-Every figure marked r11 comes from that run, with sign-off's own extraction. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with 5% OCV and the SDC's uncertainty. The SRAM views are typical-only, so every figure that rests on them is an estimate.
+Every figure marked r13 comes from that run, with sign-off's own extraction. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with 5% OCV and the SDC's uncertainty. The SRAM views are typical-only, so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | 4 samples per core cycle | 4.000 | bench `test=workload`, r11 `signoff run` bench |
-| testbench runs on RTL | all pass | 12 runs holding 16 tests, all pass (20 of 20 bench items) | r11 `signoff run` bench, commit 73dfaff |
+| throughput | 4 samples per core cycle | 4.000 | bench `test=workload`, r13 `signoff run` bench |
+| testbench runs on RTL | all pass | 12 runs holding 16 tests, all pass (20 of 20 bench items) | r13 `signoff run` bench |
 | 8-word lane skew realigned without loss | pass | pass | `test=skew8` |
-| RTL line and branch coverage | 90% | 98.65%, 98.19% | r11 `signoff run` coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | r11 `signoff run` mutants; the survivor is proved equivalent at every output of its unit by `make proof` |
+| RTL line and branch coverage | 90% | 98.65%, 98.19% | r13 `signoff run` coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | r13 `signoff run` mutants; the survivor is proved equivalent at every output of its unit by `make proof` |
 | trigger latency from the last mismatching word leaving deskew | 7 core cycles | 6 by design, held at 7 or less | RTL assertion, evaluated in every bench run |
 | resync decision to first compare result | 6 core cycles | 4 by design, held at 6 or less | RTL assertion, evaluated in every bench run |
-| core_clk setup slack at placement | -50 ps or better | +35.2 ps | r10 placement report, the placement that r11 routed (r08: +26.7 ps) |
-| setup slack, extracted | 0 or better | +27.7 ps in func, +102.1 ps in shift (core_clk, SS); rx_clk and hclk 0.8 ns or more | r11 `signoff run` slack |
-| hold slack, extracted | 0 or better | +11.3 ps (SS), +9.0 ps (TT), +2.3 ps (FF), the same in both modes | r11 `signoff run` slack |
-| core_clk skew and insertion delay | 80 ps, 350 ps | 37.8 ps and 302.3 ps register mean (SS), 34.8 ps and 188.5 ps (FF) | r11, `scripts/run_check clock_report` with sign-off's SPEF |
-| rx_clk skew and insertion delay | 80 ps, 350 ps | 10.6 to 33.7 ps, latest register 183.4 to 212.0 ps (SS) | r11, `scripts/run_check clock_report` |
-| Gray pointer bit-to-bit spread | 200 ps | 29.8 ps (SS) | r11, `scripts/run_check gray_report` (`runs/reports/r11_gray_report.txt`) |
-| Gray pointer source to synchronizer | 800 ps | 135.6 ps (SS) | r11, `scripts/run_check gray_report` |
-| elastic-buffer read paths | 900 ps | 298.8 ps (SS, lane 0) | r11, `scripts/run_check eb_read_report` |
-| SLVT share of cells | 28% | 23.3% of logic cells | r11, `scripts/run_check slvt_share` |
-| utilization over the L at RTL freeze | 53% | 52.98% | r11, `scripts/run_check outline_check` |
-| placed standard cells | 96,000 at most (the plan's estimate was about 48,000) | 57,514 plus 6,642 taps at `SLIP` = 4 after placement (r08 placement report, the corrected planned size); 64,867 placed cells in r11's final layout with taps and the route stage's buffers | sign-off `placed_cells`, r11 |
-| no control output unknown after reset | pass | pass, 7 outputs | `scripts/four_state_check` in `make ci` |
-| scan chains shift in shift mode | all ten | 10 of 10 on the routed database | r11, `scripts/scan_shift_check.py` |
-| detailed routing | no marker | 0 markers after five router iterations; the ECO stage found nothing to mend | r11 route stage |
-| opens and shorts | none | none | r11 `signoff run` routing, lvs, parasitics |
-| DRC and LVS | no error | drc: no judged marker on 116 of 576 windows; lvs: pass | r11 `signoff run` drc, lvs |
-| slew | 320 ps | 269.4 ps at SS, 258.2 ps at FF, no pin over | r11 `signoff run` electrical |
-| static IR drop per rail | 3% | 1.86% VSS, 1.75% VDD | r11 `signoff run` ir |
-| power on the workload | none set | 101.0 mW (TT) | r11 `signoff run` power |
-| die area (goal) | 56,403 um2 at most | 56,402.2 um2 | r11 `signoff run` goals |
-| sign-off in `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | r11 `signoff run`, commit 73dfaff |
+| core_clk setup slack at placement | -50 ps or better | +35.2 ps | r13 placement report (the same placement as r10's) |
+| setup slack, extracted | 0 or better | +61.6 ps in func, +127.9 ps in shift (core_clk, SS); rx_clk and hclk 0.8 ns or more | r13 `signoff run` slack |
+| hold slack, extracted | 0 or better | +12.5 ps (SS), +8.3 ps (TT), +0.7 ps (FF) in func; +20.7, +8.3 and +0.7 ps in shift | r13 `signoff run` slack |
+| core_clk skew and insertion delay | 80 ps, 350 ps | 38.5 ps and 309.3 ps register mean (SS), 36.9 ps and 191.9 ps (FF) | r13, `scripts/run_check clock_report` with sign-off's SPEF |
+| rx_clk skew and insertion delay | 80 ps, 350 ps | 10.3 to 22.7 ps, latest register 185.6 to 202.8 ps (SS) | r13, `scripts/run_check clock_report` |
+| Gray pointer bit-to-bit spread | 200 ps | 27.1 ps (SS) | r13, `scripts/run_check gray_report` (`runs/reports/r13_gray_report.txt`) |
+| Gray pointer source to synchronizer | 800 ps | 137.7 ps (SS) | r13, `scripts/run_check gray_report` |
+| elastic-buffer read paths | 900 ps | 275.0 ps (SS, lane 0) | r13, `scripts/run_check eb_read_report` |
+| SLVT share of cells | 28% | 23.6% of logic cells | r13, `scripts/run_check slvt_share` |
+| utilization over the L at RTL freeze | 53% | 52.98% | r13, `scripts/run_check outline_check` |
+| placed standard cells | 96,000 at most (the plan's estimate was about 48,000) | 57,514 plus 6,642 taps at `SLIP` = 4 after placement (the corrected planned size); 64,128 placed cells in r13's final layout with taps and the route stage's buffers | sign-off `placed_cells`, r13 |
+| no control output unknown after reset | pass | pass, 7 outputs | `scripts/four_state_check` in `make ci` and the own checks |
+| scan chains shift in shift mode | all ten | 10 of 10 on the routed database | r13, `scripts/scan_shift_check.py` |
+| detailed routing | no marker | 0 markers after seven router iterations; the ECO stage found nothing to mend | r13 route stage |
+| opens and shorts | none | none | r13 `signoff run` routing, lvs, parasitics |
+| DRC and LVS | no error | drc and lvs pass | r13 `signoff run` drc, lvs |
+| slew | 320 ps | 299.8 ps at SS, 293.1 ps at FF, no pin over | r13 `signoff run` electrical |
+| static IR drop per rail | 3% | 1.86% VSS, 1.75% VDD | r13 `signoff run` ir |
+| power on the workload | none set | 101.1 mW (TT), of which 76.1 mW is macro power that counts each SRAM twice (integration notes, Power) | r13 `signoff run` power |
+| die area (goal) | 56,403 um2 at most | 56,402.2 um2 | r13 `signoff run` goals |
+| hand-off views | rebuilt and checked | 16 of 16 `make handoff` steps pass; the models match the full timer within 2 ps | r13 `make handoff` |
+| clean `make signoff` | 5 hours | 3 h 54 min 41 s: 3 h 21 min 24 s to the final database, 33 min 17 s for the sign-off part (in two invocations, see below) | r13 |
+| sign-off in `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | r13 `signoff run`, commit a7855cf |
 
-What is closed: the specification, interface specification and review table; the RTL at `SLIP` = 4 with the AHB-Lite reset fix; the testbench with sixteen tests in twelve runs, all passing, with coverage, mutants, the survivor's proof and the counter proofs in CI; the flow from a clean checkout to GDS in one command; the r11 layout of the current RTL, signed off with every own check passing; the hand-off views, built by `make handoff` from r11's layout and held to the build by sign-off's rebuilt check. What is open (see `signoff/pending`): a clean `make signoff` timed within 5 hours (r11 resumed from r10's global routing, whose hold rounds took most of its 2 h 33 min; commit 8236ad6 replaces them with the margin step and keeps resistance-aware layers in the stage's incremental reroutes; run r12's detailed routing of that stage moved M7 from 7 mm to 85 mm and halved M2 and M3, but did not finish within the session), and the hand-off timing models' output hold, which reads 15.8 ps (SS) and 8.6 ps (FF) better than the layout, since `write_timing_model` keeps one late clock-to-output figure per output. Weaknesses found and listed in the run records: three endpoints in r11 lost more hold in routing than the 6 ps margin of their class; the hresetn-to-ahb_hreadyout path has neither a setup nor a hold check (its reason is in the constraints).
+What is closed: the specification, interface specification and review table; the RTL at `SLIP` = 4 with the AHB-Lite reset fix; the testbench with sixteen tests in twelve runs, all passing, with coverage, mutants, the survivor's proof and the counter proofs in CI; the flow from a clean checkout to GDS in one command, with the route stage's margin step as its only hold repair; the r13 layout of the current RTL, signed off with every own check passing; the hand-off views, including an early timing model for hold at each corner, built by `make handoff` from r13's layout and held to the build by sign-off's rebuilt check. What is open (see `signoff/pending`): no single, uninterrupted `make signoff` from a fresh checkout has reached the verdict, since r13's flow ran at 5b21511 and its sign-off part at a7855cf with the views committed between; a fresh checkout of a7855cf or later is expected to rebuild the same layout and views, which has not been run. Weaknesses found and listed in the run records: hold at FF is +0.7 ps after routing, so the route stage's margins leave little; the hresetn-to-ahb_hreadyout path has neither a setup nor a hold check (its reason is in the constraints); sign-off's macro power counts each SRAM twice, so power and IR drop are conservative by about 31 mW.
 
 ## RTL freeze
 
@@ -62,7 +64,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level with 
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface specification and design review (reStructuredText) |
 | `runs/` | run table and one record per run that decided something |
-| `handoff/` | the abstract LEF and the SS and FF timing models as handed off, which `make handoff` rebuilds |
+| `handoff/` | the abstract LEF and the SS and FF timing models, late and early, as handed off, which `make handoff` rebuilds |
 
 ## Tools
 
@@ -72,9 +74,9 @@ The project needs the tools of this machine's `chip` image: Yosys (with `read_sl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` on lock, design, bench, mutants and coverage, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, the resync and counter proofs, and the own checks with their failure tests; 11 steps in about 21 minutes on this machine (commit 7e3a3fe) |
+| `make ci` | the test command: `signoff run` on lock, design, bench, mutants and coverage, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, the resync and counter proofs, and the own checks with their failure tests; 11 steps in about 22 minutes on this machine (commit 620307f) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow by stage, to the final database and GDS; each stage reruns only when the content of its inputs changes |
-| `make signoff` | the flow to GDS, sign-off's extraction, the hand-off views, then the whole `signoff run` in both modes and the own checks on the final database (`make own-checks` runs the own checks alone); `ECO=0` leaves out the ECO stage, `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, `ROUTE_CORES` sets the route stage's threads (14) |
+| `make signoff` | the flow to GDS, sign-off's extraction, the hand-off views, then the whole `signoff run` in both modes with the own checks beside it on the final database (`make own-checks` runs the own checks alone); `ECO=0` leaves out the ECO stage, `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, `ROUTE_CORES` sets the route stage's threads (14) |
 | `make handoff` | the hand-off views in `build/handoff` from the final database and sign-off's parasitics, with their checks (integration notes, Hand-off views); `tests/handoff_tests.sh` shows each check failing on a bad input |
 | `make outline` | the outline from the synthesized cell area |
 | `make proof` | SymbiYosys proofs that the resync unit's surviving mutant changes no output and that a mutant that does is caught, and that the trigger timestamp and `LOG_COUNT` count correctly through their wrap, each also run on a copy with a dropped carry that must fail |
