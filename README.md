@@ -43,7 +43,7 @@ Every figure marked r13 comes from that run, with sign-off's own extraction. Set
 | clean `make signoff` | 5 hours | 3 h 54 min 41 s: 3 h 21 min 24 s to the final database, 33 min 17 s for the sign-off part (in two invocations, see below) | r13 |
 | sign-off in `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | r13 `signoff run`, commit a7855cf |
 
-What is closed: the specification, interface specification and review table; the RTL at `SLIP` = 4 with the AHB-Lite reset fix; the testbench with sixteen tests in twelve runs, all passing, with coverage, mutants, the survivor's proof and the counter proofs in CI; the flow from a clean checkout to GDS in one command, with the route stage's margin step as its only hold repair; the r13 layout of the current RTL, signed off with every own check passing; the hand-off views, including an early timing model for hold at each corner, built by `make handoff` from r13's layout and held to the build by sign-off's rebuilt check. What is open (see `signoff/pending`): no single, uninterrupted `make signoff` from a fresh checkout has reached the verdict, since r13's flow ran at 5b21511 and its sign-off part at a7855cf with the views committed between; a fresh checkout of a7855cf or later is expected to rebuild the same layout and views, which has not been run. Weaknesses found and listed in the run records: hold at FF is +0.7 ps after routing, so the route stage's margins leave little; the hresetn-to-ahb_hreadyout path has neither a setup nor a hold check (its reason is in the constraints); sign-off's macro power counts each SRAM twice, so power and IR drop are conservative by about 31 mW.
+What is closed: the specification, interface specification and review table; the RTL at `SLIP` = 4 with the AHB-Lite reset fix; the testbench with sixteen tests in twelve runs, all passing, with coverage, mutants, the survivor's proof and the counter proofs in CI; the flow from a clean checkout to GDS in one command, with the route stage's margin step as its only hold repair; the r13 layout of the current RTL, signed off with every own check passing; the hand-off views, including an early timing model for hold at each corner, built by `make handoff` from r13's layout and held to the build by sign-off's rebuilt check. What is open (see `signoff/pending`): no single, uninterrupted `make signoff` from a fresh checkout has reached the verdict, since r13's flow ran at 5b21511 and its sign-off part at a7855cf with the views committed between; a fresh checkout of a7855cf or later is expected to rebuild the same layout and views, which has not been run. Weaknesses found and listed in the run records: hold at FF is +0.7 ps after routing, so the route stage's margins leave little; the hresetn-to-ahb_hreadyout path has neither a setup nor a hold check (its reason is in the constraints); sign-off's macro power counts each SRAM twice, since the locked per-macro power is added to what the SRAMs' Liberty views already give, so power and IR drop are conservative by about 31 mW (a project row in `signoff/pending`).
 
 ## RTL freeze
 
