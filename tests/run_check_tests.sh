@@ -4,6 +4,8 @@
 # another reason, is a miss.
 #
 # Usage: tests/run_check_tests.sh [PLACED_DATABASE]
+# The cases run side by side, CHECK_TEST_JOBS (4) at a time, each with a
+# work folder of its own.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,25 +18,36 @@ mkdir -p "$work"
 database="$work/3_place.odb"
 cp "$source_database" "$database" || { echo "check tests: no database $source_database"; exit 1; }
 
+jobs=${CHECK_TEST_JOBS:-4}
 misses=0
 results=()
+cases=()
 
-# expect_failure NAME REASON COMMAND...
+# judge NAME REASON STATUS: the verdict of one case, into NAME.result
+judge() {
+  local name=$1 reason=$2 status=$3
+  local log="$work/$name.log"
+  if [ "$status" -eq 0 ]; then
+    echo "MISS  $name: the check passed"
+  elif ! grep -q -- "$reason" "$log"; then
+    echo "MISS  $name: failed without '$reason', see $log"
+  else
+    echo "ok    $name: $(grep -m1 -- "$reason" "$log" | sed 's/^ *//')"
+  fi >"$work/$name.result"
+}
+
+# expect_failure NAME REASON COMMAND...: starts one case in the background
 expect_failure() {
   local name=$1 reason=$2
   shift 2
-  local log="$work/$name.log"
-  "$@" >"$log" 2>&1
-  local status=$?
-  if [ $status -eq 0 ]; then
-    results+=("MISS  $name: the check passed")
-    misses=$((misses + 1))
-  elif ! grep -q -- "$reason" "$log"; then
-    results+=("MISS  $name: failed without '$reason', see $log")
-    misses=$((misses + 1))
-  else
-    results+=("ok    $name: $(grep -m1 -- "$reason" "$log" | sed 's/^ *//')")
-  fi
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    sleep 1
+  done
+  cases+=("$name")
+  (
+    KCMP_CHECK_WORK="$work/$name.work" "$@" >"$work/$name.log" 2>&1
+    judge "$name" "$reason" $?
+  ) &
 }
 
 # Four-state check: the RTL with the reset of trig_position_q removed
@@ -44,7 +57,6 @@ cp "$root"/rtl/*.sv "$bad_rtl"/
 sed -i "/trig_position_q  *<= '0;/d" "$bad_rtl/cmp_trigger.sv"
 if cmp -s "$root/rtl/cmp_trigger.sv" "$bad_rtl/cmp_trigger.sv"; then
   results+=("MISS  four_state_no_reset: the reset line of trig_position_q was not found")
-  misses=$((misses + 1))
 else
   expect_failure four_state_no_reset "X or Z output" \
     "$root/scripts/four_state_check" --rtl-dir "$bad_rtl" --work "$work/four_state"
@@ -94,6 +106,17 @@ expect_failure timing_missing_sdc "cannot read" \
 expect_failure missing_database "no database" \
   "$root/scripts/run_check" slvt_share "$work/missing.odb"
 
+wait
+for name in "${cases[@]}"; do
+  if [ -r "$work/$name.result" ]; then
+    results+=("$(cat "$work/$name.result")")
+  else
+    results+=("MISS  $name: no verdict, see $work/$name.log")
+  fi
+done
+for result in "${results[@]}"; do
+  [[ $result == MISS* ]] && misses=$((misses + 1))
+done
 printf '%s\n' "${results[@]}"
 if [ $misses -ne 0 ]; then
   echo "check tests: FAIL ($misses of ${#results[@]} cases missed)"
