@@ -57,18 +57,13 @@ if [ -f "$placed" ]; then
   for check in outline_check slvt_share gray_report eb_read_report; do
     start "$check" scripts/run_check "$check" "$placed"
   done
+  # the same checks on bad inputs, in work folders of their own
+  start check-tests tests/run_check_tests.sh "$placed"
 else
-  echo "=== early and own checks: no placed database at $placed"
+  echo "=== early, own checks and check tests: no placed database at $placed"
   failed=$((failed + 1))
 fi
 finish
-
-# The check tests run the same checks on bad inputs and share their report
-# folders, so they run alone.
-if [ -f "$placed" ]; then
-  start check-tests tests/run_check_tests.sh "$placed"
-  finish
-fi
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
