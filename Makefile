@@ -46,9 +46,9 @@ orfs_stage = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/synth.mk scripts/synth_cells.py
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/restore_sdc.tcl
-PLACE_INPUTS     = flow/place.mk flow/mux_channels.tcl flow/place_repair.tcl flow/scan_enable_tree.tcl
+PLACE_INPUTS     = flow/place.mk flow/mux_channels.tcl flow/place_repair.tcl flow/scan_enable_tree.tcl flow/mirror_cells.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_sram_clocks.tcl flow/cts_repair.tcl \
-                   flow/cts_timing.tcl $(wildcard flow/scan_stitch.tcl)
+                   flow/cts_timing.tcl flow/mirror_cells.tcl $(wildcard flow/scan_stitch.tcl)
 ROUTE_INPUTS     = flow/route.mk flow/route_global.tcl flow/route_report.tcl flow/route_hold_margin.tcl flow/scan_in_delay.tcl \
                    flow/delay_buffer.tcl
 ECO_INPUTS       = flow/eco_extract.tcl flow/eco.tcl flow/hold_endpoints.tcl flow/delay_buffer.tcl flow/cts_timing.tcl

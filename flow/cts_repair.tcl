@@ -30,7 +30,8 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose} 
   utl::warn FLW 953 "Hold repair stopped: $message"
 }
 detailed_placement
-optimize_mirroring
+source [file join $::env(KCMP_FLOW_DIR) mirror_cells.tcl]
+kcmp_mirror_cells
 utl::info FLW 951 "Placement violations after clock tree repair: [check_placement -verbose]"
 global_connect
 estimate_parasitics -placement

@@ -2,7 +2,8 @@
 report_worst_slack -max
 repair_timing_helper -setup
 detailed_placement
-optimize_mirroring
+source [file join $::env(KCMP_FLOW_DIR) mirror_cells.tcl]
+kcmp_mirror_cells
 utl::info FLW 920 "Placement violations after repair: [check_placement -verbose]"
 global_connect
 estimate_parasitics -placement
