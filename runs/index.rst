@@ -135,3 +135,12 @@ Area is standard-cell area without taps and fill.
      - 0
      - 0 router markers after seven iterations (1 h 54 min); drc and lvs pass
      - 9,864.6 (sign-off)
+   * - ``r14_fresh_pass.rst``
+     - 864a16c (fresh clone, one make signoff to the verdict)
+     - make signoff from a fresh checkout in 4 h 50 min: every check but rebuilt passed, and the own checks passed; the layout is not r13's, since post-tree mirroring chose otherwise on two flops, so the committed views failed rebuilt (SIGNOFF FAIL); fixed-order mirroring committed (6bb09d9)
+     - +46.6 (sign-off, extracted)
+     - 0
+     - +11.2 (SS), +9.4 (TT), +2.4 (FF), sign-off
+     - 0
+     - 0 router markers after seven iterations (2 h 16 min); drc and lvs pass
+     - 9,869.3 (sign-off)

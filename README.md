@@ -8,6 +8,8 @@ Kerkrade-CMP is the compare-to-reference trigger of a 32-channel, 4 GS/s logic a
 
 The block is **signed off** on the layout of run r13 (`runs/r13_clean_pass.rst`), which `make` built from a fresh checkout: `make signoff` ran the flow from synthesis to the final database at commit 5b21511 (3 h 21 min, the ECO stage finding nothing to mend), and `make signoff` at commit a7855cf, on the same build with every flow stage's inputs unchanged, ran sign-off's extraction, the hand-off views, the whole `signoff run` in both modes and the own checks (33 min 17 s). The views of this layout were committed between the two, since sign-off's rebuilt check holds `handoff/` to the build. The whole run gave SIGNOFF PASS in both modes, with 29 checks passed and 5 not applicable (frozen, antenna, levels, faults, record, each with its reason in `runs/reports/r13_signoff.txt`), and every own check passed on the same database.
 
+Run r14 (`runs/r14_fresh_pass.rst`) then ran `make signoff` once, uninterrupted, from a fresh checkout of commit 864a16c, whose flow is r13's. It reached the verdict in 4 h 50 min with every check passing but `rebuilt`, and every own check passing, but its layout is not r13's: the mirroring after the clock-tree repair chose otherwise on two flops, the route followed from there, and the timing models built from it differ from the committed ones by up to 20 ps (SIGNOFF FAIL). Commit 6bb09d9 makes that mirroring run in a fixed order. The flow at the head of main has not yet been run to the end, so the committed views are r13's and not those that it builds.
+
 Every figure marked r13 comes from that run, with sign-off's own extraction. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with 5% OCV and the SDC's uncertainty. The SRAM views are typical-only, so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
@@ -40,10 +42,10 @@ Every figure marked r13 comes from that run, with sign-off's own extraction. Set
 | power on the workload | none set | 101.1 mW (TT), of which 76.1 mW is macro power that counts each SRAM twice (integration notes, Power) | r13 `signoff run` power |
 | die area (goal) | 56,403 um2 at most | 56,402.2 um2 | r13 `signoff run` goals |
 | hand-off views | rebuilt and checked | 16 of 16 `make handoff` steps pass; the models match the full timer within 2 ps | r13 `make handoff` |
-| clean `make signoff` | 5 hours | 3 h 54 min 41 s: 3 h 21 min 24 s to the final database, 33 min 17 s for the sign-off part (in two invocations, see below) | r13 |
+| clean `make signoff` | 5 hours | 3 h 54 min 41 s: 3 h 21 min 24 s to the final database, 33 min 17 s for the sign-off part (in two invocations, see below); r14 in one invocation, 4 h 50 min 39 s, SIGNOFF FAIL on `rebuilt` | r13, r14 |
 | sign-off in `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | r13 `signoff run`, commit a7855cf |
 
-What is closed: the specification, interface specification and review table; the RTL at `SLIP` = 4 with the AHB-Lite reset fix; the testbench with sixteen tests in twelve runs, all passing, with coverage, mutants, the survivor's proof and the counter proofs in CI; the flow from a clean checkout to GDS in one command, with the route stage's margin step as its only hold repair; the r13 layout of the current RTL, signed off with every own check passing; the hand-off views, including an early timing model for hold at each corner, built by `make handoff` from r13's layout and held to the build by sign-off's rebuilt check. What is open (see `signoff/pending`): no single, uninterrupted `make signoff` from a fresh checkout has reached the verdict, since r13's flow ran at 5b21511 and its sign-off part at a7855cf with the views committed between; a fresh checkout of a7855cf or later is expected to rebuild the same layout and views, which has not been run. Weaknesses found and listed in the run records: hold at FF is +0.7 ps after routing, so the route stage's margins leave little; the hresetn-to-ahb_hreadyout path has neither a setup nor a hold check (its reason is in the constraints); sign-off's macro power counts each SRAM twice, since the locked per-macro power is added to what the SRAMs' Liberty views already give, so power and IR drop are conservative by about 31 mW (a project row in `signoff/pending`).
+What is closed: the specification, interface specification and review table; the RTL at `SLIP` = 4 with the AHB-Lite reset fix; the testbench with sixteen tests in twelve runs, all passing, with coverage, mutants, the survivor's proof and the counter proofs in CI; the flow from a clean checkout to GDS in one command, with the route stage's margin step as its only hold repair; the r13 layout of the current RTL, signed off with every own check passing; the hand-off views, including an early timing model for hold at each corner, built by `make handoff` from r13's layout and held to the build by sign-off's rebuilt check. What is open (see `signoff/pending`): no single, uninterrupted `make signoff` from a fresh checkout has given SIGNOFF PASS. r13's flow ran at 5b21511 and its sign-off part at a7855cf, with the views committed between; r14 ran in one invocation and failed `rebuilt`, since the flow did not rebuild r13's layout. The fixed-order mirroring of 6bb09d9 repeated the placement and clock-tree databases byte for byte in two runs, but no full run of it has been made, so closing this needs one run whose views are committed and a second, from a fresh checkout, that rebuilds them. Weaknesses found and listed in the run records: hold at FF is +0.7 ps after routing in r13 (+2.4 ps in r14), so the route stage's margins leave little; whether detailed routing at fourteen threads repeats on one input has not been tested; the hresetn-to-ahb_hreadyout path has neither a setup nor a hold check (its reason is in the constraints); sign-off's macro power counts each SRAM twice, since the locked per-macro power is added to what the SRAMs' Liberty views already give, so power and IR drop are conservative by about 31 mW (a project row in `signoff/pending`).
 
 ## RTL freeze
 
@@ -74,7 +76,7 @@ The project needs the tools of this machine's `chip` image: Yosys (with `read_sl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` on lock, design, bench, mutants and coverage, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, the resync and counter proofs, and the own checks with their failure tests; 11 steps in about 22 minutes on this machine (commit 620307f) |
+| `make ci` | the test command: `signoff run` on lock, design, bench, mutants and coverage, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, the resync and counter proofs, and the own checks with their failure tests; 11 steps in about 20 minutes on this machine (commit d3329e1) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow by stage, to the final database and GDS; each stage reruns only when the content of its inputs changes |
 | `make signoff` | the flow to GDS, sign-off's extraction, the hand-off views, then the whole `signoff run` in both modes with the own checks beside it on the final database (`make own-checks` runs the own checks alone); `ECO=0` leaves out the ECO stage, `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, `ROUTE_CORES` sets the route stage's threads (14) |
 | `make handoff` | the hand-off views in `build/handoff` from the final database and sign-off's parasitics, with their checks (integration notes, Hand-off views); `tests/handoff_tests.sh` shows each check failing on a bad input |
