@@ -12,8 +12,8 @@ How it ran
 
 ``make signoff SIGNOFF_ARGS=--record`` started at 09:11 in a fresh clone of
 commit 864a16c with an empty HOME, at make's pinned thread counts (eight,
-fourteen for the route stage). Against a7855cf, 864a16c changes only the
-README and the pending list, so every stage ran r13's flow and the
+fourteen for the route stage). Against a7855cf, 864a16c changes only
+documents, run records and the pending list, so every stage ran r13's flow and the
 committed views were r13's. It ended at 14:01 with SIGNOFF FAIL
 (``runs/reports/r14_pass.txt``)::
 
