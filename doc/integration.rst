@@ -7,9 +7,10 @@ give what the block expects at its boundary beyond the port table of the
 Kerkrade-CMP interface specification, and say which hand-off views exist.
 
 The layout handed off is that of run r13. Its whole ``signoff run`` gave
-SIGNOFF PASS in both modes, and the own checks pass. Its flow ran from a
-fresh checkout and its sign-off part in a second ``make signoff`` on the
-same build, as its run record gives. Every measured figure
+SIGNOFF PASS in both modes, and the own checks pass. Run r15, one
+uninterrupted ``make signoff`` from a fresh checkout, rebuilt the same
+final database byte for byte and the same views, and gave SIGNOFF PASS
+again, as its run record gives. Every measured figure
 below comes from r13's final database (``6_final.odb``) with sign-off's SS
 and FF extraction of it, and each table says which report or query gave it.
 The SRAM macros have typical views only, and their power is only what those

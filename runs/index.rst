@@ -144,3 +144,12 @@ Area is standard-cell area without taps and fill.
      - 0
      - 0 router markers after seven iterations (2 h 16 min); drc and lvs pass
      - 9,869.3 (sign-off)
+   * - ``r15_fresh_pass.rst``
+     - 3da3a2f (fresh clone, one make signoff to the verdict)
+     - make signoff from a fresh checkout in 4 h 21 min with the fixed-order mirroring: r13's layout and views rebuilt byte for byte (the GDS but for its header dates), SIGNOFF PASS with 28 checks passed and 6 not applicable, every own check passing
+     - +61.6 (sign-off, extracted)
+     - 0
+     - +12.5 (SS), +8.3 (TT), +0.7 (FF), sign-off
+     - 0
+     - 0 router markers after seven iterations (2 h 5 min); drc and lvs pass
+     - 9,864.6 (sign-off)
