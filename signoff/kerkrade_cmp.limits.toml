@@ -65,8 +65,12 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x128 = 4.5
-macro_mw.fakeram_256x64 = 3.0
+# Static IR drop takes 4.5 mW per 256x128 macro and 3 mW per 256x64 macro.
+# Sign-off adds macro_mw to what each macro's Liberty view already gives:
+# 1.345 pJ on each clock edge and 128.9 uW of leakage, 2.82 mW at 1 GHz for
+# either size. The sums are 4.5 and 3.0 mW.
+macro_mw.fakeram_256x128 = 1.68
+macro_mw.fakeram_256x64 = 0.18
 
 [[goal]]
 figure = "bench_samples_per_cycle"
