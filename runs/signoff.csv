@@ -8,7 +8,7 @@ kerkrade_cmp,exceptions,46
 kerkrade_cmp,hold_slack_ns,0.000739
 kerkrade_cmp,max_delays_ns,1.7
 kerkrade_cmp,period_ns,1
-kerkrade_cmp,power_mw,101.076
+kerkrade_cmp,power_mw,70.056
 kerkrade_cmp,setup_slack_ns,0.0616
 kerkrade_cmp,synth_cells,59953
 kerkrade_cmp,timed_endpoints,53694
