@@ -70,7 +70,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all ci signoff own-checks handoff proof place-check synth floorplan place cts route eco final ci-place place-report place-congestion outline clean-flow
+.PHONY: all ci signoff own-checks handoff timing-summary proof place-check synth floorplan place cts route eco final ci-place place-report place-congestion outline clean-flow
 
 all: place
 
@@ -160,6 +160,13 @@ own-checks:
 HANDOFF ?= build/handoff
 handoff:
 	scripts/handoff $(RESULTS) $(SIGNOFF_OUT)/parasitics $(HANDOFF)
+
+# Hand-off timing summary (scripts/timing_summary) of the final database, with
+# the parasitics of the last whole sign-off run. The committed copy is the
+# release run's.
+TIMING_SUMMARY ?= handoff/kerkrade_cmp_timing.txt
+timing-summary:
+	scripts/timing_summary $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics $(TIMING_SUMMARY)
 
 place-report:
 	KCMP_ODB=$(RESULTS)/3_place.odb KCMP_REPORT=$(REPORTS)/place_timing.txt \
