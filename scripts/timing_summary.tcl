@@ -21,6 +21,11 @@ set lines {}
 set summary_label "timing_summary $corner $mode"
 source [file join [file dirname [info script]] timing_path.tcl]
 
+# The shift mode holds the freed ports constant, so no path starts at them.
+if {[info exists ::env(KCMP_FREE_PORTS)] && $::env(KCMP_FREE_PORTS) ne ""} {
+  set_false_path -from [get_ports $::env(KCMP_FREE_PORTS)]
+}
+
 
 proc emit {text} {
   lappend ::lines $text
