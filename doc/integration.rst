@@ -10,9 +10,11 @@ The layout handed off is that of run r13. Its whole ``signoff run`` gave
 SIGNOFF PASS in both modes, and the own checks pass. Run r15, one
 uninterrupted ``make signoff`` from a fresh checkout, rebuilt the same
 final database byte for byte and the same views, and gave SIGNOFF PASS
-again, as its run record gives. Every measured figure
-below comes from r13's final database (``6_final.odb``) with sign-off's SS
-and FF extraction of it, and each table says which report or query gave it.
+again, as its run record gives. Release 1.0 is that layout (Kerkrade-CMP
+release notes). Every measured figure below comes from r13's final database
+(``6_final.odb``) with sign-off's SS and FF extraction of it, and each table
+says which run, report or query gave it. The power and IR drop figures are
+run r16's, made once the locked per-macro power matched the specification.
 The SRAM macros have typical views only, and their power is only what those
 views and the per-macro power of the Kerkrade-CMP specification (Routing and
 grid) state. Figures that rest on them are estimates, and are marked so where
@@ -314,7 +316,7 @@ without an hclk edge. The block's SDC cuts the setup check of this path,
 because the reset asserts asynchronously and the port does not change at
 the release. A top level that asserts ``hresetn`` from an hclk register and
 checks HREADYOUT at the next edge must time the path itself, as a
-feed-through of one gate.
+feed-through of one gate, with the delay given under Resets.
 
 Resets
 ======
@@ -324,6 +326,13 @@ for at least its minimum length while the clocks it reaches run. Each is
 released through synchronizers inside the block. The reset inputs have no
 port budget. The SDC bounds every path from a reset pin at 900 ps and cuts
 its hold check. The lane resets are given under Lane resets.
+
+The one combinational path from a reset pin to an output, ``hresetn`` to
+``ahb_hreadyout`` through an input buffer, one NAND gate and the output
+buffer, is cut from both checks. Its delay for the top level's own timing is
+108.4 ps at SS (latest) and 48.5 ps at FF (earliest), with the SDC's driving
+cell, a 10 fF load and 5% OCV (``handoff/kerkrade_cmp_timing.txt``, from
+r16's parasitics of the release database).
 
 .. list-table::
    :header-rows: 1
@@ -379,37 +388,45 @@ The table gives the strap centres and ends in r13's abstract.
      - 7 straps, x = 177.34 to 306.94 um
      - 1 strap, x = 155.74 um, y = 0.531 to 91.74 um
 
-Sign-off's static IR drop check on r13 takes ideal supplies at these 15 pin
-shapes of each net. Its figures rest on the macros' power and are estimates.
-Drops of the levels add, so the top level's grid may drop only what the
-block leaves of the 3% per rail, up to these pins.
+Sign-off's static IR drop check takes ideal supplies at these 15 pin shapes
+of each net. Run r16 gave the figures below on r13's final database, with the
+SRAM power that the Kerkrade-CMP specification (Routing and grid) gives.
+They rest on that power and are estimates. Drops of the levels add, so the
+top level's grid may drop only what the block leaves of the 3% per rail, up
+to these pins.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - static drop (estimate)
-     - share of the budget
+     - share of the 3% budget
+     - left to the top level
      - worst at
    * - VSS
-     - 1.86%, 13.0 mV
-     - 62%
-     - ``u_ref_stream/u_bank5/u_macro``, (266.262, 42.48) um
+     - 1.23%, 8.6 mV
+     - 41%
+     - 1.77%, 12.4 mV
+     - ``sram_clock_pair0``, (176.796, 88.02) um
    * - VDD
-     - 1.75%, 12.3 mV
-     - 58%
-     - the same
+     - 1.16%, 8.15 mV
+     - 39%
+     - 1.84%, 12.9 mV
+     - ``sram_clock_pair0``, (176.796, 87.75) um
 
-The block draws 101.1 mW on the testbench's workload at TT, 76.1 mW of it
-in the macros (r13 ``signoff run`` power, an estimate). The macro figure
-counts each SRAM twice. Sign-off adds the specification's 4.5 mW for each
-256x128 macro and 3 mW for each 256x64 macro (45.0 mW in all) to what the
-macros' Liberty views give, and those views give 2.82 mW a macro (31.1 mW),
-nearly all of it internal power on the clock pin, which the views charge on
-every cycle whether or not the macro is enabled (r13 ``power/instances.tsv``:
-2.69 mW internal power in each macro, down to banks with under 1 nW of
-switching power). The power and IR figures above are therefore
-conservative by about 31 mW, and the logic alone draws about 25 mW.
+The worst point is the first pair buffer of the SRAM clock branch, in the
+row strip between the reference banks and the notch edge, where the banks'
+supply current gathers below the notch and its few straps.
+
+The block draws 70.1 mW on the testbench's workload at TT (r16 ``signoff
+run`` power, an estimate). The macros take 45.0 mW of it: 4.5 mW for each
+256x128 macro and 3 mW for each 256x64 macro, as the specification gives.
+Sign-off charges each macro what its Liberty view gives (2.82 mW at 1 GHz,
+nearly all of it internal power on the clock pin) plus the per-macro power
+of the locked limits (1.68 mW for a 256x128 macro, 0.18 mW for a 256x64
+one), which sum to those figures. The logic draws the other 25.0 mW: 9.5 mW
+in the clock trees, 9.6 mW in the registers, 6.0 mW in combinational cells,
+and 1.7 mW of leakage within those.
 
 Scan
 ====
