@@ -153,3 +153,12 @@ Area is standard-cell area without taps and fill.
      - 0
      - 0 router markers after seven iterations (2 h 5 min); drc and lvs pass
      - 9,864.6 (sign-off)
+   * - ``r16_release.rst``
+     - 87b3920 (working checkout beside the lock, r15's database)
+     - release: a --record run under the corrected macro power (70.1 mW, IR 1.23%), then signoff run --release with SIGNOFF PASS, 30 checks passed and 4 not applicable; further drc window draws and the hand-off timing summary
+     - +61.6 (sign-off, extracted)
+     - 0
+     - +12.5 (SS), +8.3 (TT), +0.7 (FF), sign-off
+     - 0
+     - drc passes on every draw (see the record); lvs passes
+     - 9,864.6 (sign-off)

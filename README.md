@@ -2,15 +2,15 @@
 
 Kerkrade-CMP is the compare-to-reference trigger of a 32-channel, 4 GS/s logic analyzer. It takes four 500 MHz sampler lanes, aligns them on their markers, and compares every sample with a golden acquisition held in eight on-chip reference banks, allowing a channel mask, up to two samples of edge tolerance and a slip window of ±`SLIP` samples. When the stream leaves the reference, it raises `trig_pulse` with the reference position and a 48-bit timestamp, and logs each search in a 256-entry event log. It is one flat ASAP7 block, `kerkrade_cmp`, with eleven SRAM macros, closed at a 1.0 GHz core clock with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Routed layout of run r15 (the same layout as r13): the L outline with the eight reference banks in the east arm, M6 and M7 wiring over the west part, and the lane pins at the notch's inner corner](runs/images/r15_routed.png)
+![Routed layout of the release database (run r15, the same layout as r13): the L outline with the eight reference banks in the east arm, M6 and M7 wiring over the west part, and the lane pins at the notch's inner corner](runs/images/r15_routed.png)
 
-## Targets and results
+## Release 1.0
 
-The block is **signed off** by run r15 (`runs/r15_fresh_pass.rst`): one `make signoff SIGNOFF_ARGS=--record` from a fresh checkout of commit 3da3a2f, uninterrupted, ran the flow from synthesis to the final database (3 h 43 min 32 s, the ECO stage finding nothing to mend), sign-off's extraction, the hand-off views, the whole `signoff run` in both modes and the own checks (37 min 23 s), 4 h 20 min 55 s in all. It gave SIGNOFF PASS with 28 checks passed and 6 not applicable (lock, frozen, antenna, levels, faults, record, each with its reason in `runs/reports/r15_pass.txt`), and every own check passed on the same database. The lock check has nothing to compare in a fresh clone that has no lock folder beside it; in the working checkout beside the lock, `signoff run --only lock` passes.
+Release 1.0 is the commit that adds the release notes (`doc/release.rst`): the RTL at `SLIP` = 4, the hand-off views in `handoff/`, the documents, the flow and the scripts. Its RTL, constraints and flow are those of commit 3da3a2f, and its layout is the one that run r15 built from a fresh checkout of that commit.
 
-r15's layout is r13's byte for byte, from the floorplan to the final database (`runs/reports/r15_determinism.txt`), so the views that r13 left in `handoff/` were rebuilt unchanged. r13 (`runs/r13_clean_pass.rst`) had built that layout in two invocations, and r14 (`runs/r14_fresh_pass.rst`), one uninterrupted run of r13's flow, built another: the mirroring after the clock-tree repair chose otherwise on two flops, so its timing models moved by up to 20 ps and it failed the rebuilt check alone. Commit 6bb09d9 made that mirroring run in a fixed order, and r15 is the first full run of that flow.
+Run r15 (`runs/r15_fresh_pass.rst`) is one uninterrupted `make signoff` from a fresh checkout of 3da3a2f: the flow from synthesis to the final database (3 h 43 min 32 s), sign-off's extraction, the hand-off views, the whole `signoff run` in both modes and the own checks (37 min 23 s), with SIGNOFF PASS and every own check passing. Its layout is r13's byte for byte (`runs/reports/r15_determinism.txt`), so the views in `handoff/` were rebuilt unchanged. Run r16 (`runs/r16_release.rst`) took r15's database on to the release: once the locked per-macro power matched the specification, a `--record` run renewed `runs/signoff.csv` (only the power moved, from 101.1 to 70.1 mW), and `signoff run --release` in the working checkout beside the lock gave SIGNOFF PASS with 30 checks passed, the lock and record checks among them, and 4 not applicable (frozen, antenna, levels, faults, each with its reason in the release notes). r16 also ran sign-off's drc with further window draws and wrote the hand-off timing summary (`handoff/kerkrade_cmp_timing.txt`).
 
-Every figure marked r15 comes from that run, made at commit 3da3a2f, with sign-off's own extraction. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with 5% OCV and the SDC's uncertainty. The SRAM views are typical-only, so every figure that rests on them is an estimate.
+Every figure below comes from r15's database. Those marked r16 come from the r16 runs at commit 87b3920, the others from r15 at commit 3da3a2f, both with sign-off's own extraction. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, with 5% OCV and the SDC's uncertainty. The SRAM views are typical-only, so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -36,16 +36,17 @@ Every figure marked r15 comes from that run, made at commit 3da3a2f, with sign-o
 | scan chains shift in shift mode | all ten | 10 of 10 on the routed database | r15, `scripts/scan_shift_check.py` |
 | detailed routing | no marker | 0 markers after seven router iterations; the ECO stage found nothing to mend | r15 route stage |
 | opens and shorts | none | none | r15 `signoff run` routing, lvs, parasitics |
-| DRC and LVS | no error | drc and lvs pass | r15 `signoff run` drc, lvs |
+| DRC and LVS | no error | drc and lvs pass; the deck found no marker in any of 15 window draws, which covered at least 307 of the die's 576 windows (the notch's 128 hold nothing of the block) | r15 and r16 `signoff run` drc, lvs; `scripts/drc_windows.py` |
 | slew | 320 ps | 299.8 ps at SS, 293.1 ps at FF, no pin over | r15 `signoff run` electrical |
-| static IR drop per rail | 3% | 1.86% VSS, 1.75% VDD | r15 `signoff run` ir |
-| power on the workload | none set | 101.1 mW (TT), of which 76.1 mW is macro power that counts each SRAM twice (integration notes, Power) | r15 `signoff run` power |
+| static IR drop per rail | 3% | 1.23% VSS, 1.16% VDD (estimate) | r16 `signoff run` ir |
+| power on the workload | none set | 70.1 mW (TT), of which 45.0 mW in the macros at the specification's 4.5 and 3 mW each (estimate) | r16 `signoff run` power |
 | die area (goal) | 56,403 um2 at most | 56,402.2 um2 | r15 `signoff run` goals |
 | hand-off views | rebuilt and checked | 16 of 16 `make handoff` steps pass; the models match the full timer within 2 ps | r15 `make handoff` |
 | clean `make signoff` | 5 hours | 4 h 20 min 55 s in one invocation from a fresh checkout: 3 h 43 min 32 s to the final database, 37 min 23 s for the sign-off part | r15 |
 | sign-off in `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | r15 `signoff run`, commit 3da3a2f |
+| release bars | SIGNOFF PASS with `--release` and nothing open | SIGNOFF PASS, 30 checks passed, 4 not applicable, `signoff/pending` empty | r16 `signoff run --release`, commit 87b3920 |
 
-What is closed: the specification, interface specification and review table; the RTL at `SLIP` = 4 with the AHB-Lite reset fix; the testbench with sixteen tests in twelve runs, all passing, with coverage, mutants, the survivor's proof and the counter proofs in CI; the flow from a clean checkout to GDS in one command, with the route stage's margin step as its only hold repair; sign-off of the block by one uninterrupted `make signoff` from a fresh checkout (r15), with every own check passing; the hand-off views, including an early timing model for hold at each corner, built by `make handoff` and held to the build by sign-off's rebuilt check. What is open (see `signoff/pending`): one row, `limits_macro_mw`, which says that a locked limit misstates the requirements. Sign-off's macro power counts each SRAM twice, since the locked per-macro power is added to what the SRAMs' Liberty views already give, so power and IR drop are conservative by about 31 mW; no check fails under it, and the lock cannot be mended here. Weaknesses found and listed in the run records: hold at FF is +0.7 ps after routing, so the route stage's margins leave little; the route stage repeated r13's layout in r15, but nothing in the flow forces it to, and a fresh run that built another layout would fail the rebuilt check as r14 did; the hresetn-to-ahb_hreadyout path has neither a setup nor a hold check (its reason is in the constraints).
+What is closed: the specification, interface specification and review table; the RTL at `SLIP` = 4 with the AHB-Lite reset fix; the testbench with sixteen tests in twelve runs, all passing, with coverage, mutants, the survivor's proof and the counter proofs in CI; the flow from a clean checkout to GDS in one command, with the route stage's margin step as its only hold repair; sign-off of the block by one uninterrupted `make signoff` from a fresh checkout (r15), with every own check passing; the release bars (r16), with the lock check run and `signoff/pending` empty; the hand-off views, including an early timing model for hold at each corner, built by `make handoff` and held to the build by sign-off's rebuilt check, and the hand-off timing summary. Nothing is open in `signoff/pending`. The known limitations are listed in the release notes: the bench's gaps that the specification names and the one equivalent mutant; typical-only SRAM views, on which the power, IR drop and SRAM path figures rest; hold at FF of +0.7 ps; the route stage, which repeated r13's layout in r15 but which nothing in the flow forces to repeat, so a fresh run that built another layout would fail the rebuilt check as r14 did; the hresetn-to-ahb_hreadyout path, cut from both checks, whose delay the integration notes give; two hours of detailed routing in a pass of about four and a half; and the DRC windows that no draw covered.
 
 ## RTL freeze
 
@@ -64,9 +65,9 @@ Flat timing across a hierarchy does not apply: the block is one flat level with 
 | `flow/` | ORFS configuration and our floorplan, pin, power grid, scan and placement hooks |
 | `scripts/` | the flow's own checks and reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface specification and design review (reStructuredText) |
+| `doc/` | specification, interface specification, design review, integration notes and release notes (reStructuredText) |
 | `runs/` | run table and one record per run that decided something |
-| `handoff/` | the abstract LEF and the SS and FF timing models, late and early, as handed off, which `make handoff` rebuilds |
+| `handoff/` | the abstract LEF and the SS and FF timing models, late and early, as handed off, which `make handoff` rebuilds, and the timing summary of the release database, which `make timing-summary` writes |
 
 ## Tools
 
@@ -80,6 +81,7 @@ The project needs the tools of this machine's `chip` image: Yosys (with `read_sl
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow by stage, to the final database and GDS; each stage reruns only when the content of its inputs changes |
 | `make signoff` | the flow to GDS, sign-off's extraction, the hand-off views, then the whole `signoff run` in both modes with the own checks beside it on the final database (`make own-checks` runs the own checks alone); `ECO=0` leaves out the ECO stage, `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, `ROUTE_CORES` sets the route stage's threads (14) |
 | `make handoff` | the hand-off views in `build/handoff` from the final database and sign-off's parasitics, with their checks (integration notes, Hand-off views); `tests/handoff_tests.sh` shows each check failing on a bad input |
+| `make timing-summary` | the hand-off timing summary (`scripts/timing_summary`) of the final database with the parasitics of the last whole sign-off run: the worst setup path at SS and hold path at FF of each clock in both modes, taken apart, the five worst core_clk endpoints with their unit and pipeline stage, and the hresetn-to-ahb_hreadyout delay; `tests/timing_path_tests.sh` shows its path parser failing on bad input |
 | `make outline` | the outline from the synthesized cell area |
 | `make proof` | SymbiYosys proofs that the resync unit's surviving mutant changes no output and that a mutant that does is caught, and that the trigger timestamp and `LOG_COUNT` count correctly through their wrap, each also run on a copy with a dropped carry that must fail |
 
