@@ -6,7 +6,7 @@ Kerkrade-CMP is the compare-to-reference trigger of a 32-channel, 4 GS/s logic a
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds the release notes (`doc/release.rst`): the RTL at `SLIP` = 4, the hand-off views in `handoff/`, the documents, the flow and the scripts. Its RTL, constraints and flow are those of commit 3da3a2f, and its layout is the one that run r15 built from a fresh checkout of that commit.
+Release 1.0 is commit 94ebc7d, which added the release notes (`doc/release.rst`); later commits change only this README. It holds the RTL at `SLIP` = 4, the hand-off views in `handoff/`, the documents, the flow and the scripts. Its RTL, constraints and flow are those of commit 3da3a2f, and its layout is the one that run r15 built from a fresh checkout of that commit.
 
 Run r15 (`runs/r15_fresh_pass.rst`) is one uninterrupted `make signoff` from a fresh checkout of 3da3a2f: the flow from synthesis to the final database (3 h 43 min 32 s), sign-off's extraction, the hand-off views, the whole `signoff run` in both modes and the own checks (37 min 23 s), with SIGNOFF PASS and every own check passing. Its layout is r13's byte for byte (`runs/reports/r15_determinism.txt`), so the views in `handoff/` were rebuilt unchanged. Run r16 (`runs/r16_release.rst`) took r15's database on to the release: once the locked per-macro power matched the specification, a `--record` run renewed `runs/signoff.csv` (only the power moved, from 101.1 to 70.1 mW), and `signoff run --release` in the working checkout beside the lock gave SIGNOFF PASS with 30 checks passed, the lock and record checks among them, and 4 not applicable (frozen, antenna, levels, faults, each with its reason in the release notes). r16 also ran sign-off's drc with further window draws and wrote the hand-off timing summary (`handoff/kerkrade_cmp_timing.txt`).
 
@@ -77,7 +77,7 @@ The project needs the tools of this machine's `chip` image: Yosys (with `read_sl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` on lock, design, bench, mutants and coverage, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, the resync and counter proofs, and the own checks with their failure tests; 11 steps in 18 min 4 s on this machine when idle (commit ba24f83) |
+| `make ci` | the test command: `signoff run` on lock, design, bench, mutants and coverage, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, the resync and counter proofs, the timing summary's path parser on saved reports, and the own checks with their failure tests; 12 steps in 18 min 54 s on this machine, with a three-process script beside it (commit 3c6c3f3, whose CI content release 1.0 keeps) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow by stage, to the final database and GDS; each stage reruns only when the content of its inputs changes |
 | `make signoff` | the flow to GDS, sign-off's extraction, the hand-off views, then the whole `signoff run` in both modes with the own checks beside it on the final database (`make own-checks` runs the own checks alone); `ECO=0` leaves out the ECO stage, `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, `ROUTE_CORES` sets the route stage's threads (14) |
 | `make handoff` | the hand-off views in `build/handoff` from the final database and sign-off's parasitics, with their checks (integration notes, Hand-off views); `tests/handoff_tests.sh` shows each check failing on a bad input |
