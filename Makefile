@@ -152,7 +152,7 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO1_LEFS     = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeram_256x64.lef
 ECO1_LIBERTY  = $(foreach group,AO OA INVBUF SIMPLE,$(foreach vt,L R SL,$(wildcard $(PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)VT_SS_*.lib.gz)))
-ECO1_INPUTS   = flow/eco1_extract.tcl flow/eco1_patch.py flow/eco1.tcl flow/hold_endpoints.tcl flow/delay_buffer.tcl \
+ECO1_INPUTS   = flow/eco1_extract.tcl flow/eco1_patch.py flow/eco1_spef_filter.py flow/eco1.tcl flow/hold_endpoints.tcl flow/delay_buffer.tcl \
                 flow/cts_timing.tcl $(ECO1_RESULTS)/1_2_yosys.v
 eco1: final eco1-synth
 	$(call run_stage,eco1,final,$(ECO1_INPUTS),$(DONT_USE_BASE) cores=$(ROUTE_CORES),\
@@ -167,7 +167,8 @@ eco1: final eco1-synth
 # Revision 1's frozen table and goals, from the ECO's patch and log
 eco1-frozen: eco1
 	scripts/eco1_frozen $(ECO1_REPORTS)/eco1_patch.json $(ECO1_WORK)/logs/asap7/kerkrade_cmp/base/6_eco1.log \
-	  $(ECO1_REPORTS)/eco1_nets.txt signoff/kerkrade_cmp_eco1.patch.toml
+	  $(ECO1_REPORTS)/eco1_nets.txt $(ECO1_REPORTS)/eco1_added.txt $(ECO1_REPORTS)/eco1_changed_cells.txt \
+	  signoff/kerkrade_cmp_eco1.patch.toml
 
 # Final database, GDS and picture of the ECO, as the release's final stage makes them
 eco1-final: eco1

@@ -170,6 +170,28 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1515 "ECO: $dangling empty nets removed"
 
+# Every input that the edits connected must still have a driver
+proc eco_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return 1 }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return 1 }
+  }
+  return [expr {[$net getSigType] in {POWER GROUND}}]
+}
+set undriven {}
+foreach inst [concat [dict values $new_cells] $reconnected] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    if {![eco_driven $net]} { lappend undriven "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+if {[llength $undriven]} {
+  utl::error FLW 1529 "ECO: [llength $undriven] inputs left undriven by the edits, first [lrange $undriven 0 4]"
+}
+
 # Starting places
 # A new cell starts at the centre of the pins that it connects to, taken
 # again a few times so that cells joined only to new cells follow the rest.
@@ -215,11 +237,13 @@ dict for {name inst} $new_cells {
 }
 
 # Legalize only the new cells
+# (a release cell that the repair resized may move as well)
 proc eco_legalize {} {
   global block start_cells
   set locked {}
   foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} continue
+    if {[lindex [dict get $start_cells [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -231,6 +255,72 @@ proc eco_legalize {} {
   }
 }
 eco_legalize
+
+proc eco_distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc eco_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+  }
+  return {}
+}
+
+# Loads on buffered nets
+# The edit list joins a new gate to the root of a release net that the flow
+# buffered (the core reset drove 56 new gates so in r17, at 277 ps slew).
+# Each new input moves to the buffered copy of the same signal whose driver
+# lies nearest, leaving out clock, hold and port buffers.
+set new_names {}
+dict for {name inst} $new_cells { dict set new_names [$inst getName] 1 }
+
+proc eco_copies {net} {
+  global new_names
+  set result [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {[dict exists $new_names $inst_name]} continue
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    if {[regexp {^(clk|hold|delay|input|output|scan)} [lindex [split $inst_name /] end]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    lappend result {*}[eco_copies $output]
+  }
+  return $result
+}
+
+set moved_loads 0
+dict for {name inst} $new_cells {
+  set location [$inst getLocation]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial]} continue
+    if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    if {[dict exists $new_nets [$net getName]]} continue
+    set best $net
+    set best_distance -1
+    foreach copy [eco_copies $net] {
+      set driver [eco_driver_location $copy]
+      if {![llength $driver]} continue
+      set distance [eco_distance $driver $location]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_loads
+    }
+  }
+}
+utl::info FLW 1530 "ECO: $moved_loads new inputs moved to a nearer buffered copy of their net"
 
 # Clock, scan enable and scan chain of each new register
 # The clock root of a pin: the first clock gate or port above it, through
@@ -279,19 +369,6 @@ foreach inst [$block getInsts] {
   set root [eco_clock_root $clock_net]
   dict set leaves $root [$clock_net getName] $clock_net
   dict lappend flops_by_root $root $inst
-}
-
-proc eco_distance {a b} {
-  lassign $a ax ay
-  lassign $b bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-proc eco_driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
-  }
-  return {}
 }
 
 set clock_report {}
@@ -371,14 +448,92 @@ close $out
 # Hold and setup of the new paths
 # The start database meets both at both corners, so what the repair finds
 # lies on the new paths or next to them.
+# Parasitics: the start extraction for every net that the edits left
+# alone, estimates for the rest. r17 read the old extraction of the nets that
+# gained loads and judged -134.6 ps of final setup as +63.0 ps.
+proc eco_touched_nets {} {
+  global block start_cells reconnected
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $now && $inst ni $reconnected} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# A clock leaf keeps its extraction when a new flop joins it: an estimate
+# of the whole leaf read hold at FF 11 ps worse than extraction on a release
+# path into the log SRAM (r18 at global route, -9.2 ps for +2.1 ps).
+proc eco_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^clk(buf|load)} [lindex [split [[$iterm getInst] getName] /] end]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_parasitics {mode tag} {
+  set nets {}
+  dict for {name net} [eco_touched_nets] {
+    if {![eco_clock_net $net]} { dict set nets $name $net }
+  }
+  set list_file [file join $::env(RESULTS_DIR) eco1_${tag}_nets.txt]
+  set out [open $list_file w]
+  puts $out [join [dict keys $nets] "\n"]
+  close $out
+  set spef [file join $::env(RESULTS_DIR) 6_eco1_${tag}_kept.spef]
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  utl::info FLW 1531 [exec $python [file join $::env(KCMP_FLOW_DIR) eco1_spef_filter.py] \
+    [file join $::env(RESULTS_DIR) 6_eco1_start.spef] $list_file $spef]
+  estimate_parasitics $mode
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  utl::info FLW 1532 "ECO: [dict size $nets] touched nets estimated ($mode), the rest extracted"
+}
+
+eco_parasitics -placement placement
 kcmp_timing_summary 6_eco1_edited
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+eco_parasitics -placement repaired
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 0.5 -verbose} message]} {
   utl::warn FLW 1521 "ECO: hold repair stopped: $message"
 }
 source [file join $::env(KCMP_FLOW_DIR) hold_endpoints.tcl]
 eco_legalize
+eco_parasitics -placement legal
+kcmp_timing_summary 6_eco1_repaired
+
+# Cells that the patch and the repairs added, and release cells that the
+# repairs resized or moved, for the ECO's frozen table and goals
+set added {}
+set changed_lines {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $start_cells $name] master location
+  if {$master ne [[$inst getMaster] getName]} { lappend changed_lines "resized $name $master [[$inst getMaster] getName]" }
+  if {$location ne [$inst getLocation]} { lappend changed_lines "moved $name" }
+}
+set out [open [file join $reports eco1_added.txt] w]
+puts $out [join [lsort $added] "\n"]
+close $out
+set out [open [file join $reports eco1_changed_cells.txt] w]
+puts $out "# release cells that the ECO's repairs resized or moved"
+puts $out [join [lsort $changed_lines] "\n"]
+close $out
+utl::info FLW 1533 "ECO: [llength $added] cells added by the patch and the repairs, [llength $changed_lines] release cells resized or moved"
 
 # Nets of new, moved or resized cells lose their wires
 set changed {}
@@ -411,13 +566,11 @@ global_route -end_incremental -congestion_report_file [file join $reports conges
 # detailed route, which costs about as much as the release's (r09). The
 # global-route estimate of every net read 130 ps more setup slack and 21 ps
 # less hold slack than extraction on the start database, mostly in the clock
-# trees, so the extracted parasitics are read again over it: only the new
-# nets keep their estimates.
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $::env(RESULTS_DIR) 6_eco1_start.spef]
-}
+# trees, so only the touched nets keep their estimates.
+eco_parasitics -global_routing global
 kcmp_timing_summary 6_eco1_global
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports 6_eco1_global_electrical.txt]
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > [file join $reports 6_eco1_global_setup.txt]
 if {[info exists ::env(KCMP_ECO1_GLOBAL_ONLY)] && $::env(KCMP_ECO1_GLOBAL_ONLY)} {
   orfs_write_db [file join $::env(RESULTS_DIR) 6_eco1_global.odb]
   utl::info FLW 1528 "ECO: stopped after global routing"

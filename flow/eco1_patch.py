@@ -565,6 +565,22 @@ def main():
             continue
         available.setdefault(old_signatures.of(net), (database_name, pin))
 
+    # An input port reaches the database's logic through the flow's input
+    # buffer, so a new gate reads that buffer's output, which the dead sweep
+    # below must then keep. A port with several buffers (a clock) must not be
+    # read by new gates.
+    ambiguous = set()
+    for signature, (name, pin) in list(available.items()):
+        if name != "port":
+            continue
+        buffers = sorted(load for load, load_pin in database.loads.get(database.port_net[pin], ())
+                         if is_buffer(database.cells[load][0]))
+        if len(buffers) > 1:
+            ambiguous.add(pin)
+        elif buffers:
+            outputs = [p for p in database.cells[buffers[0]][1] if directions.pin(database.cells[buffers[0]][0], p) == "OUTPUT"]
+            available[signature] = (buffers[0], outputs[0])
+
     # Copy each changed cone down to available nets
     created = {}
     new_nets = {}
@@ -691,6 +707,8 @@ def main():
         for pin, net in sorted(pins.items()):
             if pin == "CLK" and is_boundary(cell, directions):
                 continue
+            if net_reference(net).split()[1:2] == ["port"] and net_reference(net).split()[2] in ambiguous:
+                raise PatchError(f"{instance} {pin} reads port {net_reference(net).split()[2]}, which has several buffers")
             lines.append(f"pin {instance} {pin} {net_reference(net)}")
     for name, pin, net, ref in reconnect:
         lines.append(f"reconnect {name} {pin} {ref}")

@@ -111,6 +111,7 @@ reason = "with test_mode set the tester drives each reset directly through the s
 workload = "test=workload"
 
 # Hand-off views of revision 1, built by make signoff-eco1 from the ECO's database
+# (the SPEF, 115 MB, is built and not committed)
 [[rebuilt]]
 committed = "handoff/eco1/kerkrade_cmp.lef"
 built = "build/eco1/handoff/kerkrade_cmp.lef"
@@ -130,3 +131,23 @@ built = "build/eco1/handoff/kerkrade_cmp_SS_early.lib"
 [[rebuilt]]
 committed = "handoff/eco1/kerkrade_cmp_FF_early.lib"
 built = "build/eco1/handoff/kerkrade_cmp_FF_early.lib"
+
+[[rebuilt]]
+committed = "handoff/eco1/kerkrade_cmp.v.gz"
+built = "build/eco1/handoff/kerkrade_cmp.v.gz"
+
+[[rebuilt]]
+committed = "handoff/eco1/kerkrade_cmp_func_SS.sdc"
+built = "build/eco1/handoff/kerkrade_cmp_func_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco1/kerkrade_cmp_func_FF.sdc"
+built = "build/eco1/handoff/kerkrade_cmp_func_FF.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco1/kerkrade_cmp_shift_SS.sdc"
+built = "build/eco1/handoff/kerkrade_cmp_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/eco1/kerkrade_cmp_shift_FF.sdc"
+built = "build/eco1/handoff/kerkrade_cmp_shift_FF.sdc"

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Tests of flow/eco1_patch.py on the small netlists in tests/cases/eco1_patch:
 # one changed endpoint, one restructured but equal, a repair buffer in the
-# database, and a database that lacks a release register, which must fail.
+# database, an input buffer that only the changed cone read, and a database
+# that lacks a release register, which must fail.
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/eco1_patch
@@ -50,6 +51,36 @@ PY
   fi
 else
   echo "good: FAIL ($(tail -1 "$work/good.log"))"
+  status=1
+fi
+
+# Input buffer case: the new gate reads the buffer of input a, which the
+# dead sweep must keep
+mkdir -p "$work/input_buffer"
+if patch_case input_buffer database_input_buffer.v; then
+  if "$python" - "$work/input_buffer/summary.json" "$work/input_buffer/patch.txt" <<'PY'
+import json, sys
+summary = json.load(open(sys.argv[1]))
+patch = open(sys.argv[2]).read().splitlines()
+wrong = []
+if summary["cells_removed"] != ["u_unit/_0_"]:
+    wrong.append(f"cells_removed={summary['cells_removed']}")
+if not any(line.startswith("pin ") and line.endswith(" db input1 Y") for line in patch):
+    wrong.append("no new pin reads input1")
+if any(" db port a" in line for line in patch):
+    wrong.append("a new pin reads port a past its buffer")
+if wrong:
+    print("unexpected " + ", ".join(wrong))
+    sys.exit(1)
+PY
+  then
+    echo "input_buffer: PASS (the buffer of input a kept and read by the new gate)"
+  else
+    echo "input_buffer: FAIL (summary or edit list)"
+    status=1
+  fi
+else
+  echo "input_buffer: FAIL ($(tail -1 "$work/input_buffer.log"))"
   status=1
 fi
 
