@@ -60,6 +60,7 @@ set new_cells {}
 set new_registers {}
 set removed {}
 set reconnected {}
+set reconnected_nets {}
 
 proc eco_reference {words} {
   global new_nets block
@@ -141,6 +142,9 @@ while {[gets $patch line] >= 0} {
       if {$inst eq "NULL"} { utl::error FLW 1511 "ECO: no endpoint cell $name" }
       set iterm [$inst findITerm $pin]
       set net [eco_reference [lrange $words 3 end]]
+      set old_net [$iterm getNet]
+      if {$old_net ne "NULL"} { dict set reconnected_nets [$old_net getName] 1 }
+      dict set reconnected_nets [$net getName] 1
       $iterm disconnect
       $iterm connect $net
       lappend reconnected $inst
@@ -451,18 +455,25 @@ close $out
 # Parasitics: the start extraction for every net that the edits left
 # alone, estimates for the rest. r17 read the old extraction of the nets that
 # gained loads and judged -134.6 ps of final setup as +63.0 ps.
+# Nets of new, moved or resized cells, and the old and new net of each
+# reconnected endpoint pin (a reconnected register's clock, scan and output
+# nets stay as they are)
 proc eco_touched_nets {} {
-  global block start_cells reconnected
+  global block start_cells reconnected_nets
   set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $now && $inst ni $reconnected} continue
+    if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $now} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       dict set nets [$net getName] $net
     }
+  }
+  foreach name [dict keys $reconnected_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set nets $name $net }
   }
   return $nets
 }
@@ -507,6 +518,10 @@ repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 0.5 -verbose} message]} {
   utl::warn FLW 1521 "ECO: hold repair stopped: $message"
 }
+# repair_timing estimates the nets that it touches and read +2.1 ps at the
+# end of its hold repair where the parasitics above then gave -6.4 ps (r18),
+# so the endpoint buffers see those parasitics again
+eco_parasitics -placement hold
 source [file join $::env(KCMP_FLOW_DIR) hold_endpoints.tcl]
 eco_legalize
 eco_parasitics -placement legal
@@ -535,7 +550,7 @@ puts $out [join [lsort $changed_lines] "\n"]
 close $out
 utl::info FLW 1533 "ECO: [llength $added] cells added by the patch and the repairs, [llength $changed_lines] release cells resized or moved"
 
-# Nets of new, moved or resized cells lose their wires
+# Touched nets lose their wires
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -544,14 +559,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set nets {}
-foreach inst [concat $changed $reconnected] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set nets [$net getName] $net
-  }
-}
+set nets [eco_touched_nets]
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
