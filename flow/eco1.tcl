@@ -478,9 +478,9 @@ proc eco_touched_nets {} {
   return $nets
 }
 
-# A clock leaf keeps its extraction when a new flop joins it: an estimate
-# of the whole leaf read hold at FF 11 ps worse than extraction on a release
-# path into the log SRAM (r18 at global route, -9.2 ps for +2.1 ps).
+# A clock leaf keeps its extraction when a new flop joins it, since the flop
+# adds one pin to a routed leaf and an estimate of the whole leaf moves the
+# clock arrival at every other flop on it.
 proc eco_clock_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [regexp {^clk(buf|load)} [lindex [split [[$iterm getInst] getName] /] end]]} {
@@ -499,12 +499,24 @@ proc eco_parasitics {mode tag} {
   set out [open $list_file w]
   puts $out [join [dict keys $nets] "\n"]
   close $out
-  set spef [file join $::env(RESULTS_DIR) 6_eco1_${tag}_kept.spef]
+  # read_spef drops the parasitics of every net that its file lacks, so the
+  # estimates of the touched nets go into one file with the extraction
+  set estimate [file join $::env(RESULTS_DIR) 6_eco1_${tag}_estimate.spef]
+  foreach old [glob -nocomplain [file rootname $estimate]*.spef] { file delete $old }
+  estimate_parasitics $mode -spef_file $estimate
   set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-  utl::info FLW 1531 [exec $python [file join $::env(KCMP_FLOW_DIR) eco1_spef_filter.py] \
-    [file join $::env(RESULTS_DIR) 6_eco1_start.spef] $list_file $spef]
-  estimate_parasitics $mode
   foreach corner {slow fast} {
+    set written [glob -nocomplain [file rootname $estimate]*${corner}*.spef]
+    if {[llength $written] == 1} {
+      set corner_estimate [lindex $written 0]
+    } elseif {[file exists $estimate]} {
+      set corner_estimate $estimate
+    } else {
+      utl::error FLW 1536 "ECO: estimate_parasitics wrote no SPEF for the $corner corner"
+    }
+    set spef [file join $::env(RESULTS_DIR) 6_eco1_${tag}_${corner}.spef]
+    utl::info FLW 1531 [exec $python [file join $::env(KCMP_FLOW_DIR) eco1_spef_filter.py] \
+      [file join $::env(RESULTS_DIR) 6_eco1_start.spef] $list_file $spef $corner_estimate]
     read_spef -corner $corner $spef
   }
   utl::info FLW 1532 "ECO: [dict size $nets] touched nets estimated ($mode), the rest extracted"

@@ -171,3 +171,12 @@ Area is standard-cell area without taps and fill.
      - n/a
      - 0 router markers; drc passes
      - n/a
+   * - ``r18_eco1.rst``
+     - 75eb2a0
+     - ECO 1 with the dead sweep fixed, detailed route, sign-off FAIL with 28 passed (slack, rebuilt)
+     - -63.5 (func), -77.7 (shift), sign-off
+     - -323.0 (func, 9 endpoints)
+     - +11.6 (SS), +8.7 (TT), +2.5 (FF), sign-off
+     - 0
+     - 0 router markers; drc and lvs pass
+     - 9,933.8 (sign-off)
