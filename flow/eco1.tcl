@@ -11,6 +11,9 @@ load_design 6_eco1_start.odb 6_eco1_start.sdc
 set ::clock_tree_built 1
 source $::env(KCMP_SDC_FILE)
 source [file join $::env(KCMP_FLOW_DIR) cts_timing.tcl]
+# the flow's stage scripts set this themselves; without it the hold repair
+# of r18 took HB4xp67 buffers, which the flow bars
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -526,7 +529,9 @@ eco_parasitics -placement placement
 kcmp_timing_summary 6_eco1_edited
 repair_design
 eco_parasitics -placement repaired
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+# r18's test copy reached +15.3 ps on the estimate at a 15 ps margin and
+# +2.8 ps at global route, too little to carry through the detailed route
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 0.5 -verbose} message]} {
   utl::warn FLW 1521 "ECO: hold repair stopped: $message"
 }

@@ -76,8 +76,26 @@ The stage now writes the estimate as a SPEF (``estimate_parasitics
 -spef_file``), and ``flow/eco1_spef_filter.py`` joins the start extraction
 of the untouched nets and the estimate of the touched ones into one file
 per corner, which ``read_spef`` then reads. That fix was written after this
-run. Its global-route test is described below, and no detailed route was run
-with it.
+run. Its global-route test follows, and no detailed route was run with it.
+
+Global-route test of the fix
+----------------------------
+
+A copy of the stage with the joined parasitics ran to global route on the
+same start database, with four threads instead of fourteen
+(``KCMP_ECO1_GLOBAL_ONLY=1``). Before repair it read -107.9 ps at SS with 9
+endpoints failing, the same endpoints that the route failed. The setup
+repair then resized 22 cells (5 up, 17 to a faster threshold voltage) and
+reached +15.3 ps, and at global route core_clk had +2.8 ps setup at SS and
++2.1 ps hold at FF. Nine release cells on those paths were resized, which
+the generated frozen table excepts. +2.8 ps is too thin a margin to send to
+the detailed route, so the next run raises the repair's setup margin.
+
+The same test showed that the stage never set the flow's dont-use list:
+r18's hold repair used 7 HB4xp67 buffers, which the flow bars, r17's stage
+had the same gap, and the test's repair chose one x1p5 gate. The stage now
+sets the list, and its setup margin is 40 ps instead of 15 ps. Neither
+change has been run. No sign-off check caught this.
 
 Sign-off
 --------
@@ -169,8 +187,8 @@ What failed or went unchecked
 What is left
 ------------
 
-The next run of the stage, with the joined parasitics, must show the new
-read path's true setup at global route and repair it before the detailed
-route. Revision 1's views are not committed, since its layout misses
+The next run of the stage, with the joined parasitics, the dont-use list
+and a larger setup margin, must reach global route with setup to spare
+before its detailed route. Revision 1's views are not committed, since its layout misses
 setup. The fresh ``make signoff`` of both configurations, the ``--release``
 run of revision 1 and the release 1.1 notes wait for a layout that passes.
