@@ -226,7 +226,7 @@ written, and no requirement or locked limit was eased.
        cells keep their place, and hold is repaired before the incremental
        and detailed route.
      - sign-off's frozen and routing checks on the ECO database
-       (``kerkrade_cmp_eco1``)
+       (``kerkrade_cmp_eco1``), both passing in run r18
    * - E5
      - ``HOLDOFF`` = 15 with triggers at samples 0x0000_FFFF_FFF8 and
        0x0001_0000_0038, the earliest that the holdoff allows. Software reads
