@@ -94,8 +94,11 @@ the detailed route, so the next run raises the repair's setup margin.
 The same test showed that the stage never set the flow's dont-use list:
 r18's hold repair used 7 HB4xp67 buffers, which the flow bars, r17's stage
 had the same gap, and the test's repair chose one x1p5 gate. The stage now
-sets the list, and its setup margin is 40 ps instead of 15 ps. Neither
-change has been run. No sign-off check caught this.
+sets the list, and its setup margin is 40 ps instead of 15 ps. A second
+global-route test with both (commit ee3c0e8, four threads) resized 32 cells,
+11 of them release cells, reached +40.3 ps on the estimate and +32.1 ps
+setup at SS and +2.1 ps hold at FF at global route, with no slew,
+capacitance or fanout violator. No detailed route has been run with it. No sign-off check caught this.
 
 Sign-off
 --------

@@ -52,7 +52,7 @@ What is closed: the specification, interface specification and review table; the
 
 Revision 1 adds segmented acquisition (`CTRL.auto_rearm`, `HOLDOFF` at 0x0030, `STATUS.holdoff`, a `TRIG_TIME_HIGH` latched by the read of `TRIG_TIME_LOW`, `PARAMETERS.revision` = 1) as a functional ECO on release 1.0's routed database. Release 1.0's RTL, bench, constraints and flow are unchanged; the RTL, model and bench changes are patches in `eco/`, which `make eco-copy` applies to a copy in `build/eco1/src`. The ECO stage is `make eco1` (`flow/eco1_patch.py`, `flow/eco1.tcl`), and `make signoff` now signs off release 1.0 and then revision 1 (`signoff/kerkrade_cmp_eco1.toml`).
 
-Revision 1 is not signed off. Run r18 (`runs/r18_eco1.rst`, commit 75eb2a0, on r15's database) built the ECO with the dead sweep fixed (1,022 cells added, 456 removed, no release cell resized or moved, 0 router markers after 6,746 s of detailed routing), and its sign-off gave SIGNOFF FAIL with 28 checks passed and every own check passing: structure, equiv, rtl, gatesim, power, IR drop, electrical, frozen and the goals now pass, while setup misses at SS by 63.5 ps in `func` and 77.7 ps in `shift` on new read and holdoff paths, and the rebuilt check fails because revision 1's views are not committed. The stage had timed every new net without wire, since `read_spef` drops the estimates of nets that its file lacks. The stage now joins the start extraction and the estimates of the touched nets into one SPEF; a test copy of it (commit c2b10e6) read -107.9 ps before repair on the same endpoints, where the old stage had read +72.9 ps, and +2.8 ps at global route after its repair. The stage now also sets the flow's dont-use list, which r18's hold repair lacked (7 HB4xp67 buffers), and repairs setup with a 40 ps margin; neither change has been run, and no detailed route has been run with the joined parasitics. On the patched copy, design, bench (twelve runs with the five new tests), coverage and mutants pass, in CI as well. The single timed `make signoff` from a fresh checkout, the `--release` run of revision 1, its hand-off views and timing summary, and the release 1.1 notes are not done. The figures below are release 1.0's.
+Revision 1 is not signed off. Run r18 (`runs/r18_eco1.rst`, commit 75eb2a0, on r15's database) built the ECO with the dead sweep fixed (1,022 cells added, 456 removed, no release cell resized or moved, 0 router markers after 6,746 s of detailed routing), and its sign-off gave SIGNOFF FAIL with 28 checks passed and every own check passing: structure, equiv, rtl, gatesim, power, IR drop, electrical, frozen and the goals now pass, while setup misses at SS by 63.5 ps in `func` and 77.7 ps in `shift` on new read and holdoff paths, and the rebuilt check fails because revision 1's views are not committed. The stage had timed every new net without wire, since `read_spef` drops the estimates of nets that its file lacks. The stage now joins the start extraction and the estimates of the touched nets into one SPEF; a test copy of it (commit c2b10e6) read -107.9 ps before repair on the same endpoints, where the old stage had read +72.9 ps, and +2.8 ps at global route after its repair. The stage now also sets the flow's dont-use list, which r18's hold repair lacked (7 HB4xp67 buffers), and repairs setup with a 40 ps margin; with both, a test copy (commit ee3c0e8) reached +32.1 ps setup at SS and +2.1 ps hold at FF at global route. No detailed route has been run with these changes. On the patched copy, design, bench (twelve runs with the five new tests), coverage and mutants pass, in CI as well. The single timed `make signoff` from a fresh checkout, the `--release` run of revision 1, its hand-off views and timing summary, and the release 1.1 notes are not done. The figures below are release 1.0's.
 
 ## RTL freeze
 
