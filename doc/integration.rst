@@ -171,7 +171,9 @@ Words are dropped while a lane's write side is held, which lasts through the
 fourth ``rx_clkN`` edge after ``rx_rstN_n`` rises, or up to the fifth after
 ``core_rst_n`` rises. Two of these edges are the lane's reset synchronizer
 and two its synchronizer of the core reset, which the write side waits for.
-After any reset the lanes realign on the next markers, so the block is
+A word counts at the edge at which the lane's input register samples it, so
+the word sampled at the fifth ``rx_clkN`` edge after ``rx_rstN_n`` rises is
+the first one written. After any reset the lanes realign on the next markers, so the block is
 aligned again only once every lane has delivered a marker word. In test
 mode the synchronizers are bypassed, and the reset acts directly as a
 synchronous reset of the write side.

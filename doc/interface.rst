@@ -193,7 +193,8 @@ pulses are at least two cycles apart, so it is low for at least one cycle
 between two triggers. With ``CTRL.auto_rearm`` set and ``HOLDOFF`` at 0 or 1
 they can come that close. ``trig_position`` and ``trig_timestamp`` change in
 the cycle in which ``trig_pulse`` rises and hold until the next trigger. All
-three are zero during a core reset and after it until the first trigger.
+three are zero from the first core_clk edge after ``core_rst_n`` falls until
+the first trigger after the reset.
 The trigger latency is given in the Kerkrade-CMP specification, Pipeline and
 latency.
 
@@ -453,8 +454,8 @@ Bits that are not listed read as 0 and are ignored on write, except in
      - holdoff length in valid words, 0 acting as 1. It may be written at any
        time, also while ``CTRL.enable`` is 1, and is taken at each trigger.
 
-Only the core reset resets these registers and the timestamp holding
-register. ``hresetn`` and the lane resets leave them as they are.
+Only the core reset resets these registers and both holding registers.
+``hresetn`` and the lane resets leave them as they are.
 
 How the holdoff counts, and which sample can start the first search after
 it, is given in the Kerkrade-CMP specification, Automatic re-arm.
@@ -582,7 +583,9 @@ Where requests meet
      - a write of 0 during a search or a settling interval
      - The compare stops at once and writes no log entry. A base move that
        was already decided is dropped with the rest of the compare state,
-       because the next start sets the base to ``START``.
+       because the next start sets the base to ``START``. ``BASE`` keeps the
+       value it holds at the stop until the next start, so it shows a decided
+       move only if the base register had loaded it before the stop.
    * - ``COMMAND.rearm``
      - a rearm in the core cycle of a trigger, which is the cycle in which
        the compare decides the trigger and disarms
@@ -706,7 +709,8 @@ the Kerkrade-CMP specification, Minimum reset lengths.
      - 16 ns
      - The AHB slave and the hclk half of the bridge, and through a
        synchronizer the core half of the bridge.
-     - registers, staging, memories, compare and lanes
+     - registers, both holding registers, staging, memories, compare and
+       lanes
 
 Resets together
 ---------------
@@ -745,7 +749,10 @@ port accepts a transfer while the logic behind it is still held:
   through the fourth ``rx_clkN`` edge after ``rx_rstN_n`` rises (two edges in
   the lane's reset synchronizer and two in the lane's own synchronizer of the
   core reset, which the write side waits for), or up to five after
-  ``core_rst_n`` rises. The lanes then realign on the next markers.
+  ``core_rst_n`` rises. A word counts at the edge at which the lane's input
+  register samples it, so the word sampled at the fifth ``rx_clkN`` edge
+  after ``rx_rstN_n`` rises is the first one written. The lanes then realign
+  on the next markers.
 * ``trig_*``: zero until the first trigger after the reset.
 
 In test mode (``test_mode`` = 1) the reset synchronizers are bypassed, and
