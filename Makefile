@@ -70,7 +70,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: eco-copy eco-edit eco1-synth eco1 eco1-frozen eco1-final all ci signoff own-checks handoff timing-summary proof place-check synth floorplan place cts route eco final ci-place place-report place-congestion outline clean-flow
+.PHONY: eco-copy eco-edit revision1 all ci signoff own-checks handoff timing-summary proof place-check synth floorplan place cts route eco final ci-place place-report place-congestion outline clean-flow
 
 all: place
 
@@ -137,52 +137,13 @@ eco-edit:
 	@if [ -d $(ECO_DIR)/edit ]; then echo "eco-edit: $(ECO_DIR)/edit exists and is left as it is"; else \
 	  $(MAKE) --no-print-directory eco-copy && cp -r $(ECO_DIR)/src $(ECO_DIR)/edit && echo "eco-edit: $(ECO_DIR)/edit"; fi
 
-# The patched copy's synthesis, in build/eco1/flow, with release 1.0's settings
+# Revision 1's layout: release 1.0's flow from synthesis to the final
+# database, run on the patched copy in build/eco1/flow
 ECO1_WORK    := $(abspath $(ECO_DIR)/flow)
 ECO1_RESULTS := $(ECO1_WORK)/results/asap7/kerkrade_cmp/base
 ECO1_REPORTS := $(ECO1_WORK)/reports/asap7/kerkrade_cmp/base
-eco1-synth: eco-copy
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR)/flow RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))"
-
-# The ECO stage on release 1.0's final database (flow/eco1_patch.py, flow/eco1.tcl)
-ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/final.mk \
-  WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(DONT_USE_BASE)'
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO1_LEFS     = $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeram_256x64.lef
-ECO1_LIBERTY  = $(foreach group,AO OA INVBUF SIMPLE,$(foreach vt,L R SL,$(wildcard $(PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)VT_SS_*.lib.gz)))
-ECO1_INPUTS   = flow/eco1_extract.tcl flow/eco1_patch.py flow/eco1_spef_filter.py flow/eco1.tcl flow/hold_endpoints.tcl flow/delay_buffer.tcl \
-                flow/cts_timing.tcl $(ECO1_RESULTS)/1_2_yosys.v
-eco1: final eco1-synth
-	$(call run_stage,eco1,final,$(ECO1_INPUTS),$(DONT_USE_BASE) cores=$(ROUTE_CORES),\
-	  mkdir -p $(ECO1_RESULTS) && rm -f $(ECO1_RESULTS)/6_* && \
-	  cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_eco1_start.odb && cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_eco1_start.sdc && \
-	  $(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco1_extract.tcl RUN_LOG_NAME_STEM=6_eco1_extract && \
-	  $(PYTHON_EXE) flow/eco1_patch.py --old $(RESULTS)/1_2_yosys.v --new $(ECO1_RESULTS)/1_2_yosys.v \
-	    --database $(ECO1_RESULTS)/6_eco1_start.v --lef $(ECO1_LEFS) --liberty $(ECO1_LIBERTY) \
-	    --work $(ECO1_WORK)/prove --patch $(ECO1_RESULTS)/eco1_patch.txt --summary $(ECO1_REPORTS)/eco1_patch.json && \
-	  KCMP_START_REPORTS=$(REPORTS) $(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco1.tcl RUN_LOG_NAME_STEM=6_eco1)
-
-# Revision 1's frozen table and goals, from the ECO's patch and log
-eco1-frozen: eco1
-	scripts/eco1_frozen $(ECO1_REPORTS)/eco1_patch.json $(ECO1_WORK)/logs/asap7/kerkrade_cmp/base/6_eco1.log \
-	  $(ECO1_REPORTS)/eco1_nets.txt $(ECO1_REPORTS)/eco1_added.txt $(ECO1_REPORTS)/eco1_changed_cells.txt \
-	  signoff/kerkrade_cmp_eco1.patch.toml
-
-# Final database, GDS and picture of the ECO, as the release's final stage makes them
-eco1-final: eco1
-	$(call run_stage,eco1-final,eco1,$(FINAL_INPUTS) scripts/eco1_image.tcl scripts/eco1_image.py,$(DONT_USE_BASE),\
-	  cp $(ECO1_RESULTS)/6_eco1_start.sdc $(ECO1_RESULTS)/6_final.sdc && \
-	  $(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/final_stage.tcl RUN_LOG_NAME_STEM=6_report && \
-	  $(ECO1_ORFS) do-gds && \
-	  KCMP_ODB=$(ECO1_RESULTS)/6_final.odb KCMP_IMAGE=$(ECO1_WORK)/kerkrade_cmp_eco1_routed.png \
-	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=6_final_image > /dev/null && \
-	  $(PYTHON_EXE) -c 'import json; import sys; print(chr(10).join(json.load(open(sys.argv[1]))["cells_added"]))' \
-	    $(ECO1_REPORTS)/eco1_patch.json > $(ECO1_REPORTS)/eco1_cells.txt && \
-	  KCMP_ODB=$(ECO1_RESULTS)/6_final.odb KCMP_CELLS=$(ECO1_REPORTS)/eco1_cells.txt KCMP_BOXES=$(ECO1_REPORTS)/eco1_boxes.txt \
-	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath scripts/eco1_image.tcl) RUN_LOG_NAME_STEM=6_eco1_image > /dev/null && \
-	  $(PYTHON_EXE) scripts/eco1_image.py $(ECO1_REPORTS)/eco1_boxes.txt $(ECO1_WORK)/kerkrade_cmp_eco1_cells.png 1200)
+revision1: eco-copy
+	$(MAKE) --no-print-directory final BUILD=$(ECO_DIR)/flow RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))"
 
 
 # The whole sign-off run on a final layout, then the project's own checks
@@ -207,7 +168,7 @@ define signoff_run
 	  wait $$own || status=1; cat $(6)/own_checks.log; exit $$status
 endef
 
-# Release 1.0, then revision 1 on its database
+# Release 1.0, then revision 1
 SIGNOFF_CONFIG ?= signoff/kerkrade_cmp.toml
 SIGNOFF_OUT    ?= build/signoff/kerkrade_cmp
 ECO1_CONFIG    ?= signoff/kerkrade_cmp_eco1.toml
@@ -218,7 +179,7 @@ signoff: signoff-release signoff-eco1
 signoff-release: final
 	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(RESULTS),$(REPORTS),build/handoff,$(WORK),)
 
-signoff-eco1: eco1-final eco1-frozen
+signoff-eco1: revision1
 	$(call signoff_run,$(ECO1_CONFIG),$(ECO1_OUT),$(ECO1_RESULTS),$(ECO1_REPORTS),$(ECO_DIR)/handoff,$(ECO1_WORK),\
 	  OWN_FOUR_STATE="--rtl-dir $(ECO_DIR)/src/rtl --work $(ECO1_WORK)/four_state")
 

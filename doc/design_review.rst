@@ -6,8 +6,9 @@ The architecture plan was reviewed before any design work by reviewers who
 had only the requirements and the plan. They worked concrete cases through it
 and reported the faults they could show. A second review of the fixed plan
 checked the deskew stage, the resets and the overflow handling again. R10
-came after the RTL freeze, from the AHB-Lite rules for a slave in reset. The
-table keeps every finding with its failing case, its fix and the run that
+came after the RTL freeze, from the AHB-Lite rules for a slave in reset, and
+R11 after release 1.0, from two asynchronous edges worked through the bridge
+under a reset of one side. The table keeps every finding with its failing case, its fix and the run that
 covers it. No requirement was eased. The findings on revision 1, E1 to E5,
 have a table of their own.
 
@@ -45,6 +46,7 @@ Findings
      - The core reset, synchronized into hclk, also clears the hclk half,
        and the slave answers ERROR while it is seen there. Its minimum length
        (16 ns) keeps the core half held until the hclk toggle is clear.
+       Revision 1 replaces this fix, see R11.
      - ``test=reset_core``, ``test=reset_all``
    * - R3
      - The base moved a fixed number of cycles after the decision. A skipped
@@ -155,6 +157,29 @@ Findings
        it. The setup check from ``hresetn`` to the port is cut in both SDC
        files, with the reason.
      - ``test=reset_ahb``
+   * - R11
+     - Two cases in release 1.0's bridge. A commit write is issued at hclk
+       edge h0 and ``hresetn`` falls before h0 + 4 ns. When
+       ``u_request_sync`` takes the toggle one core edge late, the core half
+       captures ``held_wdata_q`` after the hclk half's reset has cleared it,
+       and the reference word is written with zero. In the other, the slave
+       has seen a transfer's acknowledge and takes the response at the next
+       hclk edge, and ``core_rst_n`` falls just before it. The core reset
+       sets ``response_error_q`` and clears ``response_rdata_q`` and
+       ``acknowledge_toggle_q`` at its first core edge, so the transfer ends
+       with ERROR although it was acknowledged first, or with a response
+       that mixes both values and can break the two-cycle ERROR. Zero-delay
+       simulation with ideal synchronizers shows neither.
+     - serious
+     - Revision 1 only. The held request is loaded when the transfer is
+       issued and has no reset, and an address taken in reset waits in
+       ``start_address_q``. The core half acts on the request toggle two
+       registers after its synchronizer, so its view of ``hresetn`` always
+       comes first. Only ``hresetn`` clears the handshake. The core reset
+       leaves the toggles and the response alone: while the core is held,
+       the core half answers every request it owes with ERROR, and the slave
+       waits for that answer. Release 1.0 keeps the fault.
+     - ``test=bridge_reset``
 
 Revision 1 findings
 ===================

@@ -666,15 +666,18 @@ Where requests meet
        transfer in flight ends, so the next address phase waits.
    * - bridge and core reset
      - a transfer in flight when ``core_rst_n`` asserts
-     - It ends with OKAY if its acknowledge reached hclk before the reset
-       did, and with ERROR otherwise. A memory write that ends with ERROR may
-       or may not have been committed. No transfer is ever repeated after the
-       reset.
+     - It ends with OKAY, with its read data, if the slave saw its
+       acknowledge at an hclk edge before the one at which it first saw the
+       core reset, and with ERROR otherwise, once the core has answered it.
+       A write that ends with ERROR may or may not have been committed, and
+       a register it wrote is reset anyway. No transfer is ever repeated
+       after the reset.
    * - bridge and ``hresetn``
      - a transfer in flight when ``hresetn`` asserts
      - It is abandoned with the bus, and ``ahb_hreadyout`` goes high as
        ``hresetn`` falls. A register or memory write it carried may or may
-       not have taken effect. No transfer is repeated.
+       not take effect: the word then holds its old value or the written
+       one, never a third. No transfer is repeated.
 
 Resets
 ======
@@ -695,9 +698,10 @@ the Kerkrade-CMP specification, Minimum reset lengths.
      - 16 ns
      - All core logic: registers to their reset values, staging and log
        holding registers to zero, counters, deskew, compare, trigger outputs
-       to zero. Through synchronizers, every lane's write side and the hclk
-       half of the bridge. The slave answers ERROR while the core reset is
-       seen in hclk.
+       to zero. Through synchronizers, every lane's write side. The slave
+       answers ERROR while the core reset is seen in hclk, and the bridge
+       answers ERROR to every transfer that reaches the core while it is
+       held.
      - reference, mask and log RAM contents
    * - ``rx_rstN_n``
      - 8 ns
@@ -742,9 +746,7 @@ port accepts a transfer while the logic behind it is still held:
   with the same outcome as a transfer sampled at edge 5. The synchronizer
   may take the release one edge later in silicon, never in simulation.
   While the core reset is seen in hclk (up to three hclk edges after
-  ``core_rst_n`` rises) every transfer gets ERROR, a held one included. A
-  transfer that is waiting for the core when the core reset clears the
-  acknowledge toggle also ends with ERROR.
+  ``core_rst_n`` rises) every transfer gets ERROR, a held one included.
 * ``laneN_*``: words are dropped while the lane's write side is held, that is
   through the fourth ``rx_clkN`` edge after ``rx_rstN_n`` rises (two edges in
   the lane's reset synchronizer and two in the lane's own synchronizer of the

@@ -124,6 +124,21 @@ The figures of the release, all from r15's database:
 Known limitations
 =================
 
+Bridge under a reset of one side
+--------------------------------
+
+Release 1.0's AHB bridge has a reset hazard that its bench cannot show,
+because it needs two asynchronous edges that zero-delay simulation with
+ideal synchronizers never gives (Kerkrade-CMP design review, R11). A register
+or memory write in flight when ``hresetn`` asserts can be written with zero
+instead of its data when the request synchronizer resolves one core edge
+late. A transfer whose acknowledge has reached hclk when ``core_rst_n``
+asserts can end with ERROR instead of OKAY, or with a response that mixes
+read data with zero or breaks AHB-Lite's two-cycle ERROR. The constraints'
+and the crossing waivers' reasons for the bridge do not hold under such a
+reset. Release 1.0 stays as it was signed off. Revision 1 repairs the
+bridge.
+
 Verification
 ------------
 

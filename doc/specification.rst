@@ -785,12 +785,13 @@ groups.
    * - bridge request (``request_toggle_q`` to ``u_request_sync``, held
        fields ``held_*_q``)
      - hclk to core
-     - one receiving period. The fields are held from before the toggle
-       until the acknowledge returns.
+     - one receiving period. The fields are loaded with the toggle and held
+       until the acknowledge returns, and no reset changes them.
    * - bridge response (``acknowledge_toggle_q`` to ``u_acknowledge_sync``,
        ``response_*_q``)
      - core to hclk
-     - one receiving period, same reason
+     - one receiving period. The response is loaded with the toggle and has
+       no reset.
    * - foreign resets (``u_core_reset_sync``, ``u_lane_reset_sync``,
        ``u_hreset_sync``)
      - each domain
@@ -832,8 +833,9 @@ Resets
      - ``u_core_reset_sync`` (``cmp_reset_sync``) drives ``core_reset_n``,
        the synchronous reset of every core flop
      - ``cmp_sync`` in each lane's rx_clk holds that lane's write side, and
-       one in hclk clears the hclk half of the bridge while the slave answers
-       ERROR
+       one in hclk makes the slave answer ERROR. The bridge keeps its
+       handshake, and while the core is held its core half answers every
+       request it owes with ERROR.
    * - ``rx_rstN_n``
      - rx_clkN
      - ``u_rx_reset_sync`` resets the lane's write side
@@ -851,12 +853,13 @@ foreign reset is synchronized through two flops in both directions of its
 edge and acts as a synchronous reset there, so a domain that keeps running
 never sees a reset change between its edges (Kerkrade-CMP design review, S2).
 Every flop except the two inside each ``cmp_reset_sync`` has a synchronous
-reset or none, so all of them become scan flops. The bridge's held address
-and write flag and the slave's ``early_fault_q`` have none, and the slave's
+reset or none, so all of them become scan flops. The bridge's request and
+response fields and the slave's ``early_fault_q`` have none, and the slave's
 ``early_q`` is cleared by the bus rather than by its reset, because the slave
-takes an address phase while it is still in reset (AHB-Lite reset, below). A toggle or pointer is cleared only
-while the side that receives it is held in reset too, and each minimum
-length below guarantees that.
+takes an address phase while it is still in reset (AHB-Lite reset, below).
+A toggle or pointer is cleared only while the side that receives it is held
+in reset or cannot yet act on it, and each minimum length below guarantees
+that.
 
 Minimum reset lengths
 ---------------------
@@ -870,11 +873,10 @@ in the Kerkrade-CMP interface specification, Resets, and derived here.
    The slowest domain it reaches is hclk. The first hclk edge can come up to
    one period (4 ns) after assertion and, if the first stage goes metastable,
    it is taken one edge later. The second stage passes it on the next edge,
-   and one more edge is needed with the hclk half held to clear
-   ``request_toggle_q``. That is four hclk periods. Without the fourth, the
-   core half could leave reset while the hclk toggle still reads 1, see a new
-   request and commit a zeroed staging register (design review, R2). In the
-   lanes the same count takes four rx_clk periods (8 ns), well inside.
+   and the slave must see it for one more edge to answer a transfer with
+   ERROR. That is four hclk periods. The core reset does not clear the
+   bridge, so the bridge adds nothing to this length. In the lanes the same
+   count takes four rx_clk periods (8 ns), well inside.
 
 ``rx_rstN_n``, 8 ns
    The write side takes it on its first rx_clk edge (2 ns). The core side sees
@@ -885,12 +887,17 @@ in the Kerkrade-CMP interface specification, Resets, and derived here.
 
 ``hresetn``, 16 ns
    The slave and the hclk half take it on the first hclk edge, up to 4 ns
-   after assertion, and clear ``request_toggle_q`` there. The core half sees
-   it within three core periods and clears ``acknowledge_toggle_q`` and its
-   request synchronizer. The core half must still be held when the hclk half
-   clears its toggle, so the reset must last at least one hclk period plus
-   two core periods. Four hclk periods, the same count as for ``core_rst_n``,
-   cover this with margin.
+   after assertion, and clear ``request_toggle_q`` there. That change can
+   reach ``u_request_sync`` one core edge before ``hresetn`` reaches
+   ``u_hreset_sync``, and either synchronizer may take its input one edge
+   late. The core half therefore acts on the request toggle only two
+   registers after its synchronizer, by which time its own view of
+   ``hresetn`` holds it, and it never takes the cleared toggle as a request.
+   Held, it clears ``acknowledge_toggle_q`` and its request registers within
+   five core periods of assertion. The hclk half must still be held then, so
+   the reset must last at least one hclk period plus five core periods. Four
+   hclk periods, the same count as for ``core_rst_n``, cover this with
+   margin.
 
 Longer resets are always allowed. When resets overlap, each domain leaves
 reset on its own schedule and the order is free, because every synchronizer
@@ -918,10 +925,12 @@ in its reset synchronizer, and two in ``STATE_START_FIRST`` and
 real reset state. The bus may still send it a transfer then, with HREADY
 from another slave, or from this one in the zero-wait data phase of an IDLE.
 Such an address phase is taken. The bridge captures its address in
-``held_address_q`` and ``held_write_q``, which have no reset for that
-reason, the slave keeps its size, alignment, map and read-only fault in
-``early_fault_q``, and ``early_q`` holds ``hreadyout_q`` low for its data
-phase. In ``STATE_READY`` the slave starts it as if its address phase came
+``start_address_q`` and ``start_write_q``, which have no reset for that
+reason, and copies it into the held request only when the transfer is
+issued, so an address phase taken in reset never changes a request that the
+core half may still capture. The slave keeps its size, alignment, map and
+read-only fault in ``early_fault_q``, and ``early_q`` holds ``hreadyout_q``
+low for its data phase. In ``STATE_READY`` the slave starts it as if its address phase came
 then. ``early_q`` must hold through the two edges at which ``bus_reset_n`` is
 still low, so the synchronous reset leaves it alone, and a real reset clears
 it all the same because HREADY is high during reset. The edges count from the

@@ -1,3 +1,251 @@
+--- a/rtl/cmp_ahb_bridge.sv
++++ b/rtl/cmp_ahb_bridge.sv
+@@ -1,9 +1,11 @@
+ // Toggle handshake carrying one AHB transfer at a time from hclk to core_clk.
+ // The hclk half holds the request and flips request_toggle_q; the core half
+ // sees the flip through u_request_sync, runs the transfer in the registers and
+-// flips acknowledge_toggle_q with the response held beside it. Each half is
+-// cleared by the other domain's reset as well as its own, so a reset of one
+-// side alone leaves both toggles at zero and no request is ever replayed.
++// flips acknowledge_toggle_q with the response held beside it. Only hresetn
++// clears the handshake, on both halves. The core reset leaves it running: the
++// core half answers every request it owes with ERROR while the core is held,
++// so no toggle, held request or response changes unless the other side is
++// sampling none of them.
+ module cmp_ahb_bridge (
+   // hclk half
+   input  logic        hclk,
+@@ -32,21 +34,25 @@
+   input  logic        bus_error
+ );
+ 
+-  logic        hclk_half_reset_n;
+   logic        request_toggle_q;
++  logic [15:2] start_address_q;
++  logic        start_write_q;
+   logic [15:2] held_address_q;
+   logic        held_write_q;
+   logic [31:0] held_wdata_q;
+   logic        acknowledge_synced;
+ 
+   logic        hreset_core_n;
+-  logic        core_half_reset_n;
++  logic        core_held_q;
+   logic        request_synced;
+   logic        request_delayed_q;
++  logic        request_settled_q;
+   logic        request_seen_q;
+   logic        pending;
+   logic        issue;
++  logic        take;
+   logic        owed;
++  logic        decline;
+   logic        bus_request_q;
+   logic        busy_q;
+   logic [15:2] bus_address_q;
+@@ -67,25 +73,31 @@
+     .data_out (core_reset_hclk_n)
+   );
+ 
+-  assign hclk_half_reset_n = bus_reset_n && core_reset_hclk_n;
++  // Address phase
++  // The slave may take an address phase in its own reset, so the address
++  // waits here and joins the held request only when the transfer is issued.
++  always_ff @(posedge hclk) begin
++    if (transfer_start) begin
++      start_address_q <= transfer_address;
++      start_write_q <= transfer_write;
++    end
++  end
+ 
+   // Held request
+-  // The address has no reset, because the slave hands over an address phase
+-  // that it takes in its own reset and serves once it is ready. The core
+-  // reads it only after the next request toggle, which every reset clears.
++  // No reset: the core half may still capture the request after hresetn has
++  // cleared the toggle, until its own view of hresetn arrives.
+   always_ff @(posedge hclk) begin
+-    if (transfer_start) begin
+-      held_address_q <= transfer_address;
+-      held_write_q <= transfer_write;
++    if (bus_reset_n && transfer_issue) begin
++      held_address_q <= start_address_q;
++      held_write_q <= start_write_q;
++      held_wdata_q <= transfer_wdata;
+     end
+   end
+ 
+   always_ff @(posedge hclk) begin
+-    if (!hclk_half_reset_n) begin
++    if (!bus_reset_n) begin
+       request_toggle_q <= 1'b0;
+-      held_wdata_q <= '0;
+     end else if (transfer_issue) begin
+-      held_wdata_q <= transfer_wdata;
+       request_toggle_q <= !request_toggle_q;
+     end
+   end
+@@ -96,74 +108,89 @@
+     .RESET_VALUE (1'b0)
+   ) u_acknowledge_sync (
+     .clk      (hclk),
+-    .reset_n  (hclk_half_reset_n),
++    .reset_n  (bus_reset_n),
+     .data_in  (acknowledge_toggle_q),
+     .data_out (acknowledge_synced)
+   );
+ 
+-  // The response registers are stable whenever the toggles agree, because
+-  // they only change together with acknowledge_toggle_q. A core reset clears
+-  // that toggle and sets response_error_q in the same edge, so a waiting
+-  // transfer that sees the cleared toggle before the core reset itself
+-  // reaches hclk ends with ERROR.
++  // The response registers change only with acknowledge_toggle_q, so they
++  // are stable whenever the toggles agree.
+   assign transfer_acknowledged = acknowledge_synced == request_toggle_q;
+   assign transfer_rdata = response_rdata_q;
+   assign transfer_error = response_error_q;
+ 
+   // Bus reset seen in core_clk
++  // Not cleared by the core reset, which must leave the handshake running.
+   cmp_sync #(
+     .WIDTH       (1),
+     .RESET_VALUE (1'b0)
+   ) u_hreset_sync (
+     .clk      (core_clk),
+-    .reset_n  (core_reset_n),
++    .reset_n  (1'b1),
+     .data_in  (hresetn),
+     .data_out (hreset_core_n)
+   );
+ 
+-  assign core_half_reset_n = core_reset_n && hreset_core_n;
+-
+   // Request into core_clk
+   cmp_sync #(
+     .WIDTH       (1),
+     .RESET_VALUE (1'b0)
+   ) u_request_sync (
+     .clk      (core_clk),
+-    .reset_n  (core_half_reset_n),
++    .reset_n  (hreset_core_n),
+     .data_in  (request_toggle_q),
+     .data_out (request_synced)
+   );
+ 
+-  // hresetn clears request_toggle_q one hclk edge after it asserts, and that
+-  // change can pass u_request_sync one core cycle ahead of hresetn passing
+-  // u_hreset_sync. The extra stage request_delayed_q lets the core half reset
+-  // arrive first, so a cleared toggle is never taken as a new request.
++  // hresetn clears request_toggle_q at the first hclk edge of the reset. That
++  // change may reach u_request_sync one core edge before hresetn reaches
++  // u_hreset_sync, and either synchronizer may resolve one edge late, so two
++  // registers after the synchronizer let the half reset arrive first and a
++  // cleared toggle is never taken as a new request.
++  always_ff @(posedge core_clk) begin
++    core_held_q <= !core_reset_n;
++  end
++
+   assign owed = request_seen_q != acknowledge_toggle_q;
+-  assign pending = request_delayed_q != request_seen_q && !busy_q;
+-  assign issue = core_half_reset_n && pending;
++  assign pending = request_settled_q != request_seen_q && !busy_q;
++  assign issue = hreset_core_n && core_reset_n && !core_held_q && pending;
++  assign take = issue || (core_held_q && pending);
++
++  // A request taken while the core is held, or dropped from the registers by
++  // the core reset, is answered at once with ERROR.
++  assign decline = core_held_q && (pending || (owed && !busy_q));
+ 
+   always_ff @(posedge core_clk) begin
+-    if (!core_half_reset_n) begin
++    if (!hreset_core_n) begin
+       request_delayed_q <= 1'b0;
++      request_settled_q <= 1'b0;
+       request_seen_q <= 1'b0;
+       bus_request_q <= 1'b0;
+       acknowledge_toggle_q <= 1'b0;
+-      response_rdata_q <= '0;
+-      response_error_q <= 1'b1;
+     end else begin
+       request_delayed_q <= request_synced;
++      request_settled_q <= request_delayed_q;
+       bus_request_q <= issue;
+-      if (issue) begin
+-        request_seen_q <= request_delayed_q;
++      if (take) begin
++        request_seen_q <= request_settled_q;
+       end
+-      if (bus_response && owed) begin
++      if ((bus_response && owed) || decline) begin
+         acknowledge_toggle_q <= !acknowledge_toggle_q;
+-        response_rdata_q <= bus_rdata;
+-        response_error_q <= bus_error;
+       end
+     end
+   end
+ 
++  // Response, no reset
++  always_ff @(posedge core_clk) begin
++    if (bus_response && owed) begin
++      response_rdata_q <= bus_rdata;
++      response_error_q <= bus_error;
++    end else if (decline) begin
++      response_rdata_q <= '0;
++      response_error_q <= 1'b1;
++    end
++  end
++
+   // The registers finish a transfer that was started before hresetn reached
+   // core_clk, so the busy flag follows them on the core reset alone.
+   always_ff @(posedge core_clk) begin
+@@ -179,7 +206,6 @@
+         busy_q <= 1'b0;
+       end
+ 
+-      // Capture without the half reset term, which only gates the request
+       if (pending) begin
+         bus_address_q <= held_address_q;
+         bus_write_q <= held_write_q;
+@@ -194,24 +220,24 @@
+   assign bus_wdata = bus_wdata_q;
+ 
+   // hclk half
+-  assert property (@(posedge hclk) disable iff (!hclk_half_reset_n)
+-    request_toggle_q == $past(request_toggle_q) || $past(transfer_issue) || !$past(hclk_half_reset_n));
+-
+-  // A core reset clears acknowledge_toggle_q, which may show in hclk one
+-  // cycle before core_reset_hclk_n does. Otherwise a transfer is issued only
+-  // after the previous one is acknowledged.
+   assert property (@(posedge hclk) disable iff (!bus_reset_n)
+-    !$past(transfer_issue && !transfer_acknowledged && hclk_half_reset_n) || !core_reset_hclk_n);
++    request_toggle_q == $past(request_toggle_q) || $past(transfer_issue) || !$past(bus_reset_n));
++  assert property (@(posedge hclk) disable iff (!bus_reset_n)
++    !transfer_issue || transfer_acknowledged);
++  assert property (@(posedge hclk) disable iff (!bus_reset_n)
++    $stable(held_wdata_q) || $past(transfer_issue));
+ 
+   // core half
+-  assert property (@(posedge core_clk) disable iff (!core_half_reset_n)
++  assert property (@(posedge core_clk) disable iff (!hreset_core_n)
+     !bus_request || !$past(busy_q));
+-  assert property (@(posedge core_clk) disable iff (!core_half_reset_n)
+-    request_seen_q == $past(request_seen_q) || !$past(core_half_reset_n) || $past(!owed));
+-  assert property (@(posedge core_clk) disable iff (!core_half_reset_n)
+-    acknowledge_toggle_q == $past(acknowledge_toggle_q) || !$past(core_half_reset_n)
+-    || $past(bus_response && owed));
+-  assert property (@(posedge core_clk) disable iff (!core_half_reset_n)
++  assert property (@(posedge core_clk) disable iff (!hreset_core_n)
++    request_seen_q == $past(request_seen_q) || !$past(hreset_core_n) || $past(!owed));
++  assert property (@(posedge core_clk) disable iff (!hreset_core_n)
++    acknowledge_toggle_q == $past(acknowledge_toggle_q) || !$past(hreset_core_n)
++    || $past((bus_response && owed) || decline));
++  assert property (@(posedge core_clk) disable iff (!hreset_core_n)
++    $stable(response_error_q) && $stable(response_rdata_q) || $past((bus_response && owed) || decline));
++  assert property (@(posedge core_clk) disable iff (!hreset_core_n || !core_reset_n || core_held_q)
+     !owed || busy_q);
+   assert property (@(posedge core_clk) disable iff (!core_reset_n)
+     !bus_response || busy_q);
 --- a/rtl/cmp_ahb_slave.sv
 +++ b/rtl/cmp_ahb_slave.sv
 @@ -80,14 +80,15 @@
@@ -18,6 +266,20 @@
    assign fault = size_fault || align_fault || !mapped || (ahb_hwrite && read_only);
  
    // Transfer taken early
+@@ -160,8 +161,12 @@
+           end
+         end
+ 
++        // The core answers every transfer, with ERROR while it is held in
++        // reset, so a waiting transfer always ends on the acknowledge. Only
++        // one that was acknowledged before the core reset reached hclk ends
++        // with OKAY.
+         STATE_WAIT: begin
+-          if (!core_reset_hclk_n || (transfer_acknowledged && transfer_error)) begin
++          if (transfer_acknowledged && (transfer_error || !core_reset_hclk_n)) begin
+             state_q <= STATE_ERROR;
+             hresp_q <= 1'b1;
+           end else if (transfer_acknowledged) begin
 --- a/rtl/cmp_regs.sv
 +++ b/rtl/cmp_regs.sv
 @@ -24,6 +24,8 @@

@@ -58,7 +58,6 @@ start four-state-eco1 scripts/four_state_check --rtl-dir build/eco1/src/rtl --wo
 start proof scripts/resync_mutant_proof
 start counter-proof scripts/counter_proof
 start timing-path-tests tests/timing_path_tests.sh
-start eco1-patch-tests tests/eco1_patch_tests.sh
 if [ -f "$placed" ]; then
   start early signoff run "$config" --early "$placed" -j 4 --out build/ci/early
   for check in outline_check slvt_share gray_report eb_read_report; do

@@ -1,11 +1,9 @@
-# Kerkrade-CMP revision 1 sign-off: the ECO 1 database against release 1.0's
-# The frozen table and the ECO's goals are written from the ECO's results
-# by scripts/eco1_frozen (make eco1-frozen)
-include = ["signoff/kerkrade_cmp_eco1.limits.toml", "signoff/kerkrade_cmp_eco1.patch.toml"]
+# Kerkrade-CMP revision 1 sign-off, on its own layout (make revision1)
+include = "signoff/kerkrade_cmp_eco1.limits.toml"
 # The patched copy that make eco-copy builds
 design = "eco/design.json"
 
-# The resynthesized patched copy and the ECO stage's final database
+# The patched copy's synthesis and final database
 [files]
 synth = "build/eco1/flow/results/asap7/kerkrade_cmp/base/1_2_yosys.v"
 odb = "build/eco1/flow/results/asap7/kerkrade_cmp/base/6_final.odb"
@@ -110,8 +108,8 @@ reason = "with test_mode set the tester drives each reset directly through the s
 [power]
 workload = "test=workload"
 
-# Hand-off views of revision 1, built by make signoff-eco1 from the ECO's database
-# (the SPEF, 115 MB, is built and not committed)
+# Hand-off views of revision 1, built by make signoff-eco1 from its final
+# database (the SPEF, 115 MB, is built and not committed)
 [[rebuilt]]
 committed = "handoff/eco1/kerkrade_cmp.lef"
 built = "build/eco1/handoff/kerkrade_cmp.lef"
