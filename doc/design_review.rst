@@ -179,7 +179,10 @@ Findings
        leaves the toggles and the response alone: while the core is held,
        the core half answers every request it owes with ERROR, and the slave
        waits for that answer. Release 1.0 keeps the fault.
-     - ``test=bridge_reset``
+     - ``test=bridge_reset``, which catches the second case at the ports.
+       ``scripts/bridge_probe_check`` runs it with the bridge's
+       synchronizers resolving one edge late and the crossings watched,
+       and catches both (``tests/bridge_probe_tests.sh``).
 
 Revision 1 findings
 ===================

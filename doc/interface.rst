@@ -666,12 +666,14 @@ Where requests meet
        transfer in flight ends, so the next address phase waits.
    * - bridge and core reset
      - a transfer in flight when ``core_rst_n`` asserts
-     - It ends with OKAY, with its read data, if the slave saw its
-       acknowledge at an hclk edge before the one at which it first saw the
-       core reset, and with ERROR otherwise, once the core has answered it.
-       A write that ends with ERROR may or may not have been committed, and
-       a register it wrote is reset anyway. No transfer is ever repeated
-       after the reset.
+     - It ends with OKAY, with its read data, if the registers answered it
+       before the reset and the slave saw that acknowledge at an hclk edge
+       before the one at which it first saw the core reset. Otherwise it
+       ends with ERROR. The held core answers every transfer it owes with
+       ERROR, so that answer can reach the slave before the slave sees the
+       reset. A write that ends with ERROR may or may not have been
+       committed, and a register it wrote is reset anyway. No transfer is
+       ever repeated after the reset.
    * - bridge and ``hresetn``
      - a transfer in flight when ``hresetn`` asserts
      - It is abandoned with the bus, and ``ahb_hreadyout`` goes high as

@@ -1435,6 +1435,18 @@ phase against ``trig_pulse``, as ``enable`` and ``rearm`` do.
      - a trigger between the reads of ``TRIG_TIME_LOW`` and
        ``TRIG_TIME_HIGH``, the assembled time checked
      - E5
+   * - ``bridge_reset``
+     - ``hresetn`` alone and ``core_rst_n`` alone at 16 ns, falling in each
+       core cycle from before the hclk edge at which the slave issues a
+       transfer to after its response, for a staging write, a reference
+       commit, a ``HOLDOFF`` write and a ``HOLDOFF`` read, at four hclk
+       phases. The word afterwards and each response are checked against the
+       bridge rows of the interface table of requests that meet. Built with
+       ``RTL_PROBES`` (``scripts/bridge_probe_check``), the bridge's
+       synchronizers also resolve one edge late and the held request and the
+       response are watched from their toggle to their capture. Sign-off's
+       builds leave those probes out
+     - R11, bridge rows where requests meet
    * - ``ahb``
      - 0x0030 read and written, ``PARAMETERS`` revision read. The checks
        that bits [31:8] of ``PARAMETERS`` read 0 and that 0x0030 answers

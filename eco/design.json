@@ -108,7 +108,7 @@
       "+test=trigger,rearm",
       "+test=settle,holdoff_bubble",
       "+test=ahb,time_latch",
-      "+test=reset_core",
+      "+test=reset_core,bridge_reset",
       "+test=reset_ahb,holdoff_storm",
       "+test=reset_lane",
       "+test=reset_all,holdoff_end",

@@ -57,6 +57,8 @@ start four-state scripts/four_state_check
 start four-state-eco1 scripts/four_state_check --rtl-dir build/eco1/src/rtl --work build/ci/four_state_eco1
 start proof scripts/resync_mutant_proof
 start counter-proof scripts/counter_proof
+start bridge-probe scripts/bridge_probe_check --work build/ci/bridge_probe
+start bridge-probe-tests tests/bridge_probe_tests.sh
 start timing-path-tests tests/timing_path_tests.sh
 if [ -f "$placed" ]; then
   start early signoff run "$config" --early "$placed" -j 4 --out build/ci/early
