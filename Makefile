@@ -179,7 +179,10 @@ signoff: signoff-release signoff-eco1
 signoff-release: final
 	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(RESULTS),$(REPORTS),build/handoff,$(WORK),)
 
-signoff-eco1: revision1
+# The outline check judges the outline against release 1.0's synthesized
+# area, since the outline is fixed at its RTL freeze, so release 1.0's
+# synthesis must be there.
+signoff-eco1: revision1 synth
 	$(call signoff_run,$(ECO1_CONFIG),$(ECO1_OUT),$(ECO1_RESULTS),$(ECO1_REPORTS),$(ECO_DIR)/handoff,$(ECO1_WORK),\
 	  OWN_FOUR_STATE="--rtl-dir $(ECO_DIR)/src/rtl --work $(ECO1_WORK)/four_state")
 
