@@ -347,17 +347,24 @@ r16's parasitics of the release database).
    * - ``core_rst_n``
      - 16 ns, four hclk periods
      - all core logic, with the trigger outputs at zero, and through
-       synchronizers every lane's write side and the hclk half of the bridge
+       synchronizers every lane's write side (release 1.0 also the hclk half
+       of the bridge)
      - the reference, mask and log RAM contents
    * - ``hresetn``
      - 16 ns, four hclk periods
      - the AHB slave and the hclk half of the bridge, and through a
        synchronizer the core half of the bridge
-     - the registers, staging, memories, the compare and the lanes
+     - the registers, both holding registers, staging, memories, the compare
+       and the lanes
 
 While the core reset is seen in hclk, up to three hclk edges after
 ``core_rst_n`` rises, every AHB-Lite transfer gets ERROR. The trigger
-outputs stay zero after a core reset until the first trigger.
+outputs are zero from the first core_clk edge after ``core_rst_n`` falls
+until the first trigger after the reset. A transfer in flight when either
+reset asserts ends as the interface specification's bridge rows under Where
+requests meet give. Release 1.0's bridge can break those rows under a reset
+of one side (Kerkrade-CMP design review, R11), and revision 1 repairs it
+without any change at the boundary.
 
 The slave relies on the bus keeping to AHB-Lite during reset, with HTRANS
 IDLE and HREADY high. It needs no particular setting of the interconnect's

@@ -180,3 +180,12 @@ Area is standard-cell area without taps and fill.
      - 0
      - 0 router markers; drc and lvs pass
      - 9,933.8 (sign-off)
+   * - ``r19_revision1.rst``
+     - a30b2da (layout), 0ba567f (sign-off)
+     - revision 1 with the bridge repair (R11), laid out anew by release 1.0's flow on the patched copy in 3 h 15 min; sign-off PASS with 29 checks passed and 5 not applicable, every own check passing
+     - +56.8 (func), +112.1 (shift), sign-off
+     - 0
+     - +6.2 (SS), +8.2 (TT), +1.3 (FF), sign-off
+     - 0
+     - 0 router markers after seven iterations; drc and lvs pass
+     - 9,940.7 (sign-off)
