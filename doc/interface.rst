@@ -726,7 +726,9 @@ on its own schedule after the last reset that holds it ends, and the order in
 which the domains leave is free. Every synchronizer restarts from the reset
 value of the pointer or toggle it carries, and the sending side was cleared
 while the receiving side was held, so no side ever sees a request or pointer
-left from before the reset.
+left from before the reset. The bridge differs: only ``hresetn`` clears its
+handshake, and its core half acts on the request toggle only once its own
+view of ``hresetn`` holds it. The core reset leaves the handshake running.
 
 After a reset
 -------------
