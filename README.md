@@ -105,7 +105,7 @@ The project needs the tools of this machine's `chip` image: Yosys (with `read_sl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` on lock, design, bench, mutants and coverage of release 1.0 and of revision 1's patched copy, the four-state check of both, the bridge probe check and its failure test, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, the resync and counter proofs, the timing summary's path parser on saved reports, and the own checks with their failure tests; 15 steps in 1,016 s on this machine from a fresh clone (commit c2b10e6), with a global-route test of the ECO stage beside it |
+| `make ci` | the test command: `signoff run` on lock, design, bench, mutants and coverage of release 1.0 and of revision 1's patched copy, the four-state check of both, the bridge probe check and its failure test, the flow through global placement with its constraint, macro, pin and supply checks, `signoff run --early` on the placed database, the resync and counter proofs, the timing summary's path parser on saved reports, and the own checks with their failure tests; 16 steps in 954 s on this machine from a fresh clone with an empty HOME (commit 4c58a79; later commits change only documents and records) |
 | `make revision1` | revision 1's layout: the flow below from synthesis to the final database on the patched copy, in `build/eco1/flow` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow by stage, to the final database and GDS; each stage reruns only when the content of its inputs changes |
 | `make signoff` | for release 1.0 and then revision 1 (`make signoff-release`, `make signoff-eco1`): the flow to GDS, sign-off's extraction, the hand-off views, then the whole `signoff run` in both modes with the own checks beside it on the final database (`make own-checks` runs the own checks alone); `ECO=0` leaves out the ECO stage, `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, `ROUTE_CORES` sets the route stage's threads (14) |
